@@ -7,6 +7,11 @@ read_sdc $::env(VIU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Report the tree before repair
+report_clock_latency
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

@@ -87,15 +87,21 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(VIU_FLOW_SCRIPTS)/slice_pdn.tcl
 
 # Placement
-# Port buffers go in after the chains are stitched.
+# The flow buffers ports ahead of global placement, before the chains are
+# stitched, so the repair hook buffers them instead.
 export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
+export VIU_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VIU_FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
+# LVT buffers only. The register files are taken off the clock before the
+# tree is built and put on its leaves after it.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(VIU_FLOW_SCRIPTS)/slice_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(VIU_FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(VIU_FLOW_SCRIPTS)/slice_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
