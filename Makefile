@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
-.PHONY: all test reset-xcheck ci-flow early check-floorplan signoff docs clean \
+.PHONY: all test reset-xcheck ci-flow early check-floorplan signoff scan-shift flat-timing floorplan-targets docs clean \
 	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
 	images
@@ -43,20 +43,26 @@ reset-xcheck:
 	scripts/reset_xcheck_case.sh
 
 # Slice stages
+# Each stage is keyed by the stamp of the one before and the hooks it runs.
+SCRIPTS := flow/scripts
+SLICE_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,slice_pins.tcl post_floorplan.tcl scan_replace.tcl outline_report.tcl slice_macros.tcl slice_pdn.tcl)
+SLICE_PLACE_HOOKS := $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_repair.tcl)
+SLICE_CTS_HOOKS := $(addprefix $(SCRIPTS)/,slice_clock.tcl slice_post_cts.tcl post_cts.tcl)
+
 slice-synth:
 	$(STAGE) slice-synth-$(VARIANT) $(SLICE_RTL) flow/viu_slice -- \
 		$(call ORFS,viu_slice) do-yosys-canonicalize do-yosys do-1_synth
 
 slice-floorplan: slice-synth
-	$(STAGE) slice-floorplan-$(VARIANT) build/stamps/slice-synth-$(VARIANT).sha flow/scripts flow/viu_slice -- \
+	$(STAGE) slice-floorplan-$(VARIANT) build/stamps/slice-synth-$(VARIANT).sha $(SLICE_FLOORPLAN_HOOKS) -- \
 		$(call ORFS,viu_slice) do-floorplan
 
 slice-place: slice-floorplan
-	$(STAGE) slice-place-$(VARIANT) build/stamps/slice-floorplan-$(VARIANT).sha -- \
+	$(STAGE) slice-place-$(VARIANT) build/stamps/slice-floorplan-$(VARIANT).sha $(SLICE_PLACE_HOOKS) -- \
 		$(call ORFS,viu_slice) do-place
 
 slice-cts: slice-place
-	$(STAGE) slice-cts-$(VARIANT) build/stamps/slice-place-$(VARIANT).sha -- \
+	$(STAGE) slice-cts-$(VARIANT) build/stamps/slice-place-$(VARIANT).sha $(SLICE_CTS_HOOKS) -- \
 		$(call ORFS,viu_slice) do-cts
 
 slice-route: slice-cts
@@ -122,10 +128,31 @@ check-floorplan:
 images:
 	bash flow/scripts/layout_image.sh $(call RESULTS,viu_slice)/3_place.odb runs/images/viu_slice_place.png
 
+# Project checks on the routed levels, each with its known-bad case
+scan-shift:
+	scripts/scan_shift.sh viu_slice
+	scripts/scan_shift.sh viu_cluster
+	scripts/scan_shift_case.sh
+
+flat-timing:
+	VARIANT=$(VARIANT) scripts/flat_timing.sh
+	scripts/flat_timing_case.sh
+
+floorplan-targets:
+	VARIANT=$(VARIANT) scripts/floorplan_targets.sh
+	scripts/floorplan_targets_case.sh
+
 # Full rebuild and sign-off of every level
+# Every command runs even when an earlier one fails, and the target fails
+# if any of them did.
 signoff: cluster-final
-	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_slice-$(VARIANT)
-	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_cluster-$(VARIANT)
+	status=0; \
+	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_slice-$(VARIANT) || status=1; \
+	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_cluster-$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory floorplan-targets || status=1; \
+	exit $$status
 
 docs:
 	mkdir -p build/doc
