@@ -64,7 +64,8 @@
       "+test=scalar",
       "+test=config",
       "+test=reset",
-      "+test=ops"
+      "+test=ops",
+      "+test=load_behind_stall,pending_writes,inactive_elements"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,3 +183,69 @@ not by the review. They are kept here with the same columns.
        time is set by the spine chains.
      - ``scripts/check_floorplan.tcl`` (chain lengths per level) and the
        ``signoff/pending`` row ``scan_chain_balance``.
+
+Second reading of the plan
+==========================
+
+A second reading of the plan, against the requirements and the plan alone,
+raised four cases. Each held for the plan's wording. The design already
+handled each one, and a directed test now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 31 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - high
+     - An add in the bundle taken at t waits on two chained shuffles from
+       the bundle before. A load of one of its sources, taken at t, sets
+       that register busy, so the add also waits for the load, and after
+       eight cycles the starvation guard stops all issue. Neither can move.
+     - None needed. Only operations younger than a queued load wait on its
+       register or on the guard, and the load is written only after older
+       operations on its register have read or written it. The
+       specification now states this under the starvation guard.
+     - ``+test=load_behind_stall`` (part of the combined directed run),
+       with younger traffic, a reader at t+3 and a 200-edge hang watchdog.
+   * - S2
+     - high
+     - One busy bit per register cannot track two pending writes. In a
+       chain of six accumulates into v5, the first write clears the bit and
+       a waiting reader reads the fourth sum, and two queued loads of one
+       register show the same fault.
+     - None needed. Pending writes are entries of a write reservation
+       table, and a reader is matched against every entry and bypassed
+       from the youngest. Each queued load is an entry of its own. The
+       specification's scoreboard section now describes the table.
+     - ``+test=pending_writes``: chains of 2 to 6 accumulates with readers
+       at distances 0 to 4, and two queued loads of one register followed
+       by a reader from t+3.
+   * - S3
+     - high
+     - A slice pipe clock gate that stays closed through reset would keep
+       its control registers (load queue pointers) from being cleared, and
+       the first load after reset would be lost in one slice.
+     - None needed. Gated clocks drive only datapath registers, and every
+       register that reset clears is on the free-running clock. The
+       specification now states the rule.
+     - The four-state Icarus bench (``make reset-xcheck``): loads, an add, a
+       dot product and stores from the first allowed cycle after power-up
+       reset and after a reset in mid-traffic, every store bit checked for
+       value and for x.
+   * - S4
+     - medium
+     - The plan does not say whether elements that an operation does not
+       produce (inactive under the mask, outside element 0 of a reduction
+       segment, or the upper half of a narrowing) become zero or keep the
+       old value. Keeping them would need a third read.
+     - None needed. The interface specifies zero for inactive elements and
+       for the other elements of a reduction segment, and a narrowing
+       writes all 512 bits, so no old value is read.
+     - ``+test=inactive_elements``: masked add, multiply, broadcast and all
+       accumulates over old data, reductions at every segment size, and
+       narrowing with half the mask bits clear.

@@ -368,15 +368,21 @@ needs five cycles and a reduction six.
 Scoreboard
 ----------
 
-The sequencer keeps a busy bit for each vector register and mask
-register, with the write edge and class of the pending write. A read after
-write is served by the bypass network where the rule above allows it and
-stalls otherwise. A write after write stalls when the younger write would
-reach the register file at or before the edge of the older one, which can
+The sequencer tracks pending vector-register writes in a write reservation
+table for each bank. Each entry holds one write by its register, its write edge
+and its source (add, multiply, shuffle return or load queue), and the table
+shifts by one entry at every edge. A register is busy while any entry names it,
+so two or more pending writes of one register are tracked separately, and a
+reader is matched against all of them. A read after write is served by the
+bypass network from the youngest matching write where the rule above allows
+it, and stalls otherwise. A write after write stalls when the younger write
+would reach the register file at or before the edge of any older one, which can
 happen between classes with different write edges. Writes of one class land in
 issue order, so a chain of accumulates into one vd does not stall. A write
 after read needs no check, because an operation reads at c+1 or c+2 and writes
-at c+5 or later, and issue is in order.
+at c+5 or later, and issue is in order. Mask registers are written by compares
+only, and a younger operation that uses a mask register waits for the
+compare's write.
 
 Accumulator loop and read slot
 ------------------------------
@@ -462,6 +468,15 @@ queued load would wait for a free slot indefinitely. When the oldest queued
 load has waited eight cycles, the sequencer stops taking new operations from
 the issue port register until that load is written. The operations in flight
 drain, the write port of the load's bank frees, and the load is written.
+
+The guard and the load's register hold only operations younger than the
+load. Each bundle held in the issue port register or the skid entry carries
+a mark for every load that reached the sequencer while it was held, since those
+loads are younger than it. An operation older than the oldest queued load is
+neither stopped by the guard nor stalled on the load's register. An
+older operation that stalls on another hazard therefore issues and reads the
+old value, and the load is written after it, so the two never wait for each
+other.
 
 Masks and configuration
 -----------------------
@@ -819,6 +834,12 @@ enabled by the activity of its pipe, forced open by the configuration override
 (``d_cg_force``), and opened in shift by its test enable, which is
 ``scan_enable``. The override has no functional effect.
 
+A gated clock drives only datapath registers, which have no reset. Every
+register that reset clears (pointers, valid bits, counts) is clocked by the
+free-running clock, so it is cleared at the first edges of reset even when no
+gate has opened since power-up. A closed gate during reset therefore leaves
+only data that no valid bit marks.
+
 The design has full scan. All flip-flops are scan flip-flops, except the two
 synchronizer flip-flops and the four asynchronously cleared port flip-flops,
 which are listed as non-scan. There are 36 chains. Each slice has four, on its
@@ -863,6 +884,16 @@ clock tree of the slice run and is read from its timing abstract.
 
 The arrangement follows from the window at the port registers, which is
 derived in `Clock arrival at port registers`_.
+
+Inside the slice the tree is built by the flow's tree builder from the ``clk``
+pin, with LVT buffers only. The five pipe clock gates are sinks of the main
+tree, and each gated clock gets a subtree of its own. The register-file
+macros are taken off the clock before the tree is built, because the builder
+would put their clock pins on a separate macro tree. Each of their clock pins
+then gets a BUFx12 beside it, driven from the net that feeds the nearest leaf
+buffer, so the macros are clocked at about the flip-flops' latency. A clock
+pin of the macro loads 25 fF, which a smaller buffer drives with too slow a
+slew.
 
 
 Power grid

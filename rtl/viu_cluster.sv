@@ -133,11 +133,19 @@ module viu_cluster
   );
 
   // Copy it to each slice and to the spine
-  // The nine copies hold equal values, and synthesis must keep them as
-  // separate flip-flops so that each one can sit at the edge it drives.
+  // The nine copies hold equal values, so synthesis merges them into one
+  // flip-flop that drives the whole cluster. Each copy is a block with keep,
+  // so that each one can sit at the edge it drives.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_spine <= reset_sync;
-    reset_slice <= {SLICES{reset_sync}};
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_slice[k] <= reset_sync;
+    end
   end
 
   // Hold the sequencer from the first edge of a reset

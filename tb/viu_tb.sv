@@ -77,6 +77,7 @@ module viu_tb;
 
   // Run selection
   string           test_name;
+  string           current_run;
   int unsigned     seed;
   longint unsigned cycle_limit;
 
@@ -114,6 +115,12 @@ module viu_tb;
   int              loads_taken;
   int              stores_checked;
   int              scalars_checked;
+
+  // Directed runs: the load rule of the specification alone, and a tighter hang bound
+  localparam int HANG_EDGES = 200;
+  bit              load_rule_by_edges;
+  bit              watch_ready;
+  int              ready_low_edges;
 
   // Loads whose register the core must leave alone for now
   typedef struct {
@@ -262,6 +269,7 @@ module viu_tb;
     endfunction
 
     // A register is held while a load to it waits, and until two edges and two bundles have passed it
+    // (two edges alone where the directed runs follow the load rule of the specification)
     function bit held(bit [6:0] r);
       foreach (holds[i]) begin
         if (holds[i].vd == r)
@@ -499,7 +507,7 @@ module viu_tb;
   endfunction
 
   function automatic void note(string text);
-    $display("[%0d] %s: %s", cycle, test_name, text);
+    $display("[%0d] %s: %s", cycle, current_run, text);
   endfunction
 
   function automatic string op_text(op_t op, bit [63:0] scalar);
@@ -712,7 +720,8 @@ module viu_tb;
       foreach (stim.holds[i]) begin
         if (stim.holds[i].taken && cycle - stim.holds[i].taken_cycle <= 2 && bundle_uses(issue_cur, stim.holds[i].vd))
           bench_fault($sformatf("bundle presented %0d edges after a load uses v%0d", cycle - stim.holds[i].taken_cycle, stim.holds[i].vd));
-        if (issue_taken && stim.holds[i].taken && stim.holds[i].bundles_after < 2 && bundle_uses(issue_cur, stim.holds[i].vd))
+        if (issue_taken && !load_rule_by_edges && stim.holds[i].taken && stim.holds[i].bundles_after < 2 &&
+            bundle_uses(issue_cur, stim.holds[i].vd))
           bench_fault($sformatf("bundle taken %0d bundles after a load uses v%0d", stim.holds[i].bundles_after + 1, stim.holds[i].vd));
       end
     end
@@ -762,11 +771,20 @@ module viu_tb;
     end
 
     for (int i = stim.holds.size() - 1; i >= 0; i--) begin
-      if (stim.holds[i].taken && cycle - stim.holds[i].taken_cycle >= 2 && stim.holds[i].bundles_after >= 2)
+      if (stim.holds[i].taken && cycle - stim.holds[i].taken_cycle >= 2 && (stim.holds[i].bundles_after >= 2 || load_rule_by_edges))
         stim.holds.delete(i);
     end
 
     // Hangs
+    if (issue_ready === 1'b1)
+      ready_low_edges = 0;
+    else
+      ready_low_edges++;
+    if (watch_ready && ready_low_edges >= HANG_EDGES) begin
+      fail($sformatf("issue_ready low for %0d edges, last bundle taken at edge %0d", HANG_EDGES, last_issue_cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
     if (issue_wait > 300)
       fail($sformatf("issue_ready low for 300 edges with a bundle waiting (%s)", op_text(issue_cur.op0, issue_cur.scalar)));
     if (load_wait > 300)
@@ -1981,6 +1999,559 @@ module viu_tb;
     drain();
   endtask
 
+  // Hang report for the directed runs
+  task automatic hang(string what);
+    fail($sformatf("%s: no progress for %0d edges (issue_valid %b issue_ready %b load_valid %b load_ready %b, last bundle taken at edge %0d, last load at edge %0d, %0d stores and %0d scalar results outstanding)",
+                   what, HANG_EDGES, issue_valid, issue_ready, load_valid, load_ready, last_issue_cycle, last_load_cycle,
+                   model.stores.size(), model.scalars.size()));
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Present a bundle once the channel is free, within the hang bound
+  task automatic issue_watched(bundle_t b, string what);
+    int edges;
+    edges = 0;
+    while (issue_pending) begin
+      step();
+      edges++;
+      if (edges >= HANG_EDGES)
+        hang(what);
+    end
+    present(b);
+  endtask
+
+  task automatic flush_watched(string what);
+    int edges;
+    edges = 0;
+    while (issue_pending || load_pending) begin
+      step();
+      edges++;
+      if (edges >= HANG_EDGES)
+        hang(what);
+    end
+  endtask
+
+  // Wait for every expected result, failing when none arrives for the hang bound
+  task automatic drain_watched(string what);
+    int quiet;
+    int waiting;
+    flush_watched(what);
+    quiet = 0;
+    waiting = 0;
+    while (quiet < 24) begin
+      step();
+      if (model.stores.size() == 0 && model.scalars.size() == 0) begin
+        quiet++;
+        waiting = 0;
+      end
+      else begin
+        quiet = 0;
+        if (store_valid === 1'b1 || scalar_valid === 1'b1)
+          waiting = 0;
+        else
+          waiting++;
+        if (waiting >= HANG_EDGES)
+          hang(what);
+      end
+    end
+  endtask
+
+  // Store a register and return the data seen at the port
+  task automatic read_back(bit [6:0] r, string what, output vec_t data);
+    op_t op;
+    longint unsigned start_edge;
+    op = store_op(r);
+    start_edge = cycle;
+    issue_watched(single(op), what);
+    drain_watched(what);
+    data = store_seen_data[op.tag];
+    if (store_seen_cycle[op.tag] <= start_edge)
+      fail($sformatf("%s: no store of v%0d seen", what, r));
+  endtask
+
+  // Both channels free and both ready, so that the next edge takes what is presented
+  task automatic wait_both_ready(string what);
+    int edges;
+    flush_watched(what);
+    edges = 0;
+    while (!(issue_ready === 1'b1 && load_ready === 1'b1)) begin
+      step();
+      edges++;
+      if (edges >= HANG_EDGES)
+        hang(what);
+    end
+  endtask
+
+  function automatic vec_t nonzero_vector();
+    vec_t v;
+    for (int j = 0; j < 64; j++)
+      v[8 * j +: 8] = 8'(1 + below(255));
+    return v;
+  endfunction
+
+  // Traffic that writes both banks at every edge and never names v0 to v39
+  function automatic bundle_t busy_pair(int k);
+    bit [6:0] even;
+    bit [6:0] odd;
+    even = 7'(40 + 2 * ((k / 2) % 4));
+    odd = 7'(41 + 2 * ((k / 2) % 4));
+    if (k % 2 == 0)
+      return pair(make_op(VMUL, 2'((k / 2) % 2), odd, 7'd48, 7'd50), make_op(VADD, 2'(k % 4), even, 7'd49, 7'd51));
+    return pair(make_op(VMUL, 2'((k / 2) % 2), even, 7'd48, 7'd50), make_op(VXOR, 2'(k % 4), odd, 7'd49, 7'd51));
+  endfunction
+
+  task automatic load_busy_sources();
+    for (int r = 40; r < 52; r++)
+      load(7'(r), random_vector());
+  endtask
+
+  // Run 12, load_behind_stall: a load taken beside a bundle that waits behind an older stalled one
+  task automatic behind_stall_case(bit [5:0] shuffle, bit [6:0] target, int variant);
+    string what;
+    string variant_names[4];
+    bit [63:0] scalar;
+    bundle_t older;
+    bundle_t waiting;
+    longint unsigned older_edge;
+    longint unsigned load_edge;
+    longint unsigned reader_edge;
+    bit [6:0] regs[$];
+
+    variant_names = '{"nothing after it", "younger traffic from t+3", "a reader of the load register at t+3",
+                      "the load alone at t and a reader taken at t+3 behind bundle A"};
+    what = $sformatf("shuffle 0x%02h, load v%0d, %s", shuffle, target, variant_names[variant]);
+    note(what);
+    load(7'd9, random_vector());
+    load(7'd11, random_vector());
+    load(target, random_vector());
+    load_busy_sources();
+    settle();
+    idle(8);
+    wait_both_ready(what);
+
+    // Segment size 128 for the reductions, pattern for VSHUFI
+    scalar = rand64();
+    scalar[1:0] = 2'd0;
+    older = pair(make_op(shuffle, 2'd2, 7'd1, 7'd9, 7'd11), make_op(shuffle, 2'd2, 7'd2, 7'd1, 7'd11), scalar);
+    waiting = pair(make_op(shuffle, 2'd2, 7'd3, 7'd2, 7'd11), make_op(VADD, 2'd2, 7'd7, 7'd3, target), scalar);
+
+    // Bundle A at t-1
+    present(older);
+    step();
+    older_edge = last_issue_cycle;
+    if (!last_issue_taken)
+      fail($sformatf("%s: bundle A not taken with issue_ready high", what));
+
+    // Bundle B and the load at t
+    if (variant != 3)
+      present(waiting);
+    present_load(target, random_vector());
+    step();
+    load_edge = last_load_cycle;
+    if ((variant != 3 && !last_issue_taken) || !last_load_taken)
+      fail($sformatf("%s: bundle B (taken %0d) and the load (taken %0d) not both taken at edge %0d",
+                     what, last_issue_taken, last_load_taken, cycle));
+
+    // Nothing at t+1 and t+2
+    steps(2);
+    reader_edge = 0;
+    case (variant)
+      1: begin
+        for (int k = 0; k < 40; k++)
+          issue_watched(busy_pair(k), what);
+        issue_watched(single(make_op(VADD, 2'd0, 7'd13, target, 7'd9)), what);
+      end
+      2, 3: begin
+        issue_watched(single(make_op(VADD, 2'd0, 7'd13, target, 7'd9)), what);
+        flush_watched(what);
+        reader_edge = last_issue_cycle;
+        if (variant == 3 && reader_edge != load_edge + 3)
+          fail($sformatf("%s: reader taken at edge %0d, not at t+3 (%0d)", what, reader_edge, load_edge + 3));
+      end
+      default: ;
+    endcase
+    flush_watched(what);
+    note($sformatf("A taken at edge %0d, load (t) at edge %0d, last bundle at edge %0d%s", older_edge, load_edge,
+                   last_issue_cycle, (variant >= 2) ? $sformatf(", reader at edge %0d (t+%0d)", reader_edge, reader_edge - load_edge) : ""));
+
+    // Read back every result
+    regs = '{7'd1, 7'd2, target};
+    if (variant != 3) begin
+      regs.push_back(7'd3);
+      regs.push_back(7'd7);
+    end
+    if (variant != 0)
+      regs.push_back(7'd13);
+    if (variant == 1) begin
+      for (int r = 40; r < 48; r++)
+        regs.push_back(7'(r));
+    end
+    foreach (regs[i])
+      issue_watched(single(store_op(regs[i])), what);
+    drain_watched(what);
+  endtask
+
+  task automatic test_load_behind_stall();
+    bit [5:0] kinds[3];
+    kinds = '{VSHUFI, VSHUFV, VREDSUM};
+    load_rule_by_edges = 1'b1;
+    watch_ready = 1'b1;
+    foreach (kinds[i]) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        behind_stall_case(kinds[i], 7'd5, variant);
+        behind_stall_case(kinds[i], 7'd6, variant);
+      end
+    end
+    load_rule_by_edges = 1'b0;
+    watch_ready = 1'b0;
+  endtask
+
+  // Run 12, pending_writes: several pending writes to one register
+  function automatic op_t chain_link(int k);
+    return make_op(VDOT, 2'd0, 7'd5, 7'(2 + 2 * (k % 4)), 7'(2 + 2 * ((k + 1) % 4)));
+  endfunction
+
+  // Readers of v5 from each class, each writing a register of its own
+  function automatic op_t chain_reader(int kind);
+    case (kind % 5)
+      0: return make_op(VADD, 2'd2, 7'd7, 7'd5, 7'd9);
+      1: return store_op(7'd5);
+      2: return make_op(VMUL, 2'd1, 7'd13, 7'd5, 7'd11);
+      3: return make_op(VSHUFI, 2'd0, 7'd15, 7'd5, 7'd0);
+      default: return make_op(VDOT, 2'd0, 7'd17, 7'd5, 7'd2);
+    endcase
+  endfunction
+
+  // Distance -1 puts the reader in slot 1 of the last link, and distance d takes it d + 1 edges after the last link
+  task automatic chain_case(int length, int distance, int kind);
+    string what;
+    op_t reader;
+    bit [63:0] scalar;
+    longint unsigned taken[$];
+    longint unsigned reader_edge;
+    int gaps;
+    what = $sformatf("chain of %0d VDOT into v5, reader kind %0d at distance %0d", length, kind % 5, distance);
+    scalar = rand64();
+    reader = chain_reader(kind);
+    for (int k = 0; k < length; k++) begin
+      if (k == length - 1 && distance < 0)
+        issue_watched(pair(chain_link(k), reader, scalar), what);
+      else
+        issue_watched(single(chain_link(k)), what);
+      if (k > 0)
+        taken.push_back(last_issue_cycle);
+    end
+    flush_watched(what);
+    taken.push_back(last_issue_cycle);
+    if (distance >= 0) begin
+      steps(distance);
+      issue_watched(single(reader, scalar), what);
+      flush_watched(what);
+    end
+    reader_edge = last_issue_cycle;
+    gaps = 0;
+    for (int k = 1; k < taken.size(); k++) begin
+      if (taken[k] != taken[k - 1] + 1)
+        gaps++;
+    end
+    if (gaps != 0)
+      fail($sformatf("%s: links taken at edges %p, not back to back", what, taken));
+    note($sformatf("%s: links at edges %0d to %0d, reader at edge %0d", what, taken[0], taken[taken.size() - 1], reader_edge));
+    if (reader.opcode != VSTORE)
+      issue_watched(single(store_op(reader.vd)), what);
+    drain_watched(what);
+  endtask
+
+  // Two loads of v5 behind busy write ports, then a user of v5 at t+gap or later
+  task automatic double_load_case(int gap, int kind);
+    string what;
+    string kind_names[3];
+    int k;
+    int presented;
+    int edges;
+    longint unsigned first_edge;
+    longint unsigned second_edge;
+    longint unsigned user_edge;
+    bundle_t user;
+    kind_names = '{"VADD reading v5", "VADD writing v5", "VDOT accumulating into v5"};
+    what = $sformatf("two loads of v5 behind busy write ports, %s from t+%0d", kind_names[kind], gap);
+    case (kind)
+      0: user = single(make_op(VADD, 2'd1, 7'd7, 7'd5, 7'd9));
+      1: user = single(make_op(VADD, 2'd1, 7'd5, 7'd9, 7'd11));
+      default: user = single(make_op(VDOT, 2'd1, 7'd5, 7'd2, 7'd4));
+    endcase
+
+    // Start the traffic, then offer both loads while it runs
+    k = 0;
+    for (int n = 0; n < 4; n++) begin
+      issue_watched(busy_pair(k), what);
+      k++;
+    end
+    presented = 0;
+    edges = 0;
+    first_edge = 0;
+    second_edge = 0;
+    while (second_edge == 0) begin
+      if (!issue_pending) begin
+        present(busy_pair(k));
+        k++;
+      end
+      if (!load_pending && presented < 2) begin
+        present_load(7'd5, random_vector());
+        presented++;
+      end
+      step();
+      if (last_load_taken) begin
+        if (first_edge == 0)
+          first_edge = last_load_cycle;
+        else
+          second_edge = last_load_cycle;
+      end
+      edges++;
+      if (edges >= HANG_EDGES)
+        hang(what);
+    end
+    while (cycle + 1 < second_edge + gap) begin
+      if (!issue_pending) begin
+        present(busy_pair(k));
+        k++;
+      end
+      step();
+    end
+    issue_watched(user, what);
+    flush_watched(what);
+    user_edge = last_issue_cycle;
+    for (int n = 0; n < 6; n++) begin
+      issue_watched(busy_pair(k), what);
+      k++;
+    end
+    note($sformatf("%s: loads taken at edges %0d and %0d, user at edge %0d (t+%0d)", what, first_edge, second_edge,
+                   user_edge, user_edge - second_edge));
+    if (kind == 0)
+      issue_watched(single(store_op(7'd7)), what);
+    issue_watched(single(store_op(7'd5)), what);
+    drain_watched(what);
+  endtask
+
+  // A chain of writes to v5 and a load of v5 at the edge of the last link
+  task automatic chain_then_load(int length);
+    string what;
+    longint unsigned load_edge;
+    what = $sformatf("chain of %0d VDOT into v5 with a load of v5 beside the last", length);
+    for (int k = 0; k < length - 1; k++)
+      issue_watched(single(chain_link(k)), what);
+    wait_both_ready(what);
+    present(single(chain_link(length - 1)));
+    present_load(7'd5, random_vector());
+    step();
+    if (!last_issue_taken || !last_load_taken)
+      fail($sformatf("%s: last link and load not taken at the same edge", what));
+    load_edge = cycle;
+    steps(2);
+    issue_watched(single(make_op(VADD, 2'd2, 7'd7, 7'd5, 7'd9)), what);
+    flush_watched(what);
+    note($sformatf("%s: load at edge %0d, reader at edge %0d", what, load_edge, last_issue_cycle));
+    issue_watched(single(store_op(7'd7)), what);
+    issue_watched(single(store_op(7'd5)), what);
+    drain_watched(what);
+  endtask
+
+  task automatic test_pending_writes();
+    load_rule_by_edges = 1'b1;
+    watch_ready = 1'b1;
+    for (int r = 2; r <= 8; r += 2)
+      load(7'(r), stim.small_vector());
+    load(7'd5, random_vector());
+    load(7'd9, random_vector());
+    load(7'd11, random_vector());
+    load(7'd17, random_vector());
+    load_busy_sources();
+    settle();
+
+    note("six links at edges 0 to 5, VADD reading v5 at edge 6");
+    chain_case(6, 0, 0);
+    note("chains of 2 to 6 links, readers of every class at distances -1 (same bundle) to 4");
+    for (int length = 2; length <= 6; length++) begin
+      for (int distance = -1; distance <= 4; distance++)
+        chain_case(length, distance, length + distance + 1);
+    end
+
+    note("two queued loads of v5, then a user");
+    for (int kind = 0; kind < 3; kind++) begin
+      double_load_case(3, kind);
+      double_load_case(4, kind);
+      double_load_case(9, kind);
+    end
+    for (int length = 1; length <= 4; length++)
+      chain_then_load(length);
+    load_rule_by_edges = 1'b0;
+    watch_ready = 1'b0;
+  endtask
+
+  // Run 12, inactive_elements: inactive elements are written as zero
+  // Byte j of a result may be non-zero only where keep[j] is set
+  function automatic void expect_zero_bytes(string what, vec_t data, bit [63:0] keep);
+    string text;
+    int count;
+    text = "";
+    count = 0;
+    for (int j = 0; j < 64; j++) begin
+      if (!keep[j] && data[8 * j +: 8] != 8'd0) begin
+        count++;
+        if (count <= 4)
+          text = {text, $sformatf(" byte %0d is %02h;", j, data[8 * j +: 8])};
+      end
+    end
+    if (count != 0)
+      fail($sformatf("%s: %0d bytes that must be zero are not:%s", what, count, text));
+  endfunction
+
+  // Bytes of the elements i of width w with i % 2 == phase
+  function automatic bit [63:0] alternate_bytes(int w, bit phase);
+    bit [63:0] keep;
+    for (int j = 0; j < 64; j++)
+      keep[j] = ((j / (w / 8)) % 2) == int'(phase);
+    return keep;
+  endfunction
+
+  // Bytes of the first element of every segment
+  function automatic bit [63:0] segment_first_bytes(int w, int segment);
+    bit [63:0] keep;
+    for (int j = 0; j < 64; j++)
+      keep[j] = (j % ((128 << segment) / 8)) < (w / 8);
+    return keep;
+  endfunction
+
+  // Mask register m with element i of width ew active exactly when i % 2 == phase
+  task automatic alternate_mask(bit [2:0] m, bit [1:0] ew, bit phase);
+    vec_t a;
+    vec_t b;
+    int w;
+    w = width_of(ew);
+    a = random_vector();
+    b = a;
+    for (int i = 0; i < count_of(ew); i++) begin
+      if (i % 2 != int'(phase))
+        b = set_element(b, w, i, get_element(a, w, i) ^ 64'd1);
+    end
+    load(7'd20, a);
+    load(7'd21, b);
+    settle();
+    issue(single(make_op(VCMPEQ, ew, 7'(m), 7'd20, 7'd21)));
+    issue_flush();
+    if (model.mreg[m] != alternate_bytes(w, phase))
+      bench_fault($sformatf("mask m%0d is %016h after the compare", m, model.mreg[m]));
+  endtask
+
+  // Masked operation over old data, checked by the model and for zero bytes
+  task automatic masked_case(string what, op_t op, bit [63:0] scalar, bit [63:0] keep);
+    vec_t data;
+    load(op.vd, nonzero_vector());
+    settle();
+    issue_watched(single(op, scalar), what);
+    read_back(op.vd, what, data);
+    expect_zero_bytes(what, data, keep);
+  endtask
+
+  task automatic test_inactive_elements();
+    bit [5:0] reductions[5];
+    bit [5:0] accumulates[6];
+    bit [63:0] keep;
+    bit [63:0] scalar;
+    vec_t data;
+    int w;
+    op_t op;
+    reductions = '{VREDSUM, VREDMIN, VREDMINU, VREDMAX, VREDMAXU};
+    accumulates = '{VDOT, VDOTU, VWSUM, VWSUMU, VSAD, VSADU};
+    watch_ready = 1'b1;
+    for (int r = 30; r < 34; r++)
+      load(7'(r), random_vector());
+    settle();
+
+    note("masked VADD, VMUL and VBCAST with alternate elements inactive, over old data");
+    for (int e = 0; e < 4; e++) begin
+      w = width_of(2'(e));
+      for (int phase = 0; phase < 2; phase++) begin
+        alternate_mask(3'd1, 2'(e), phase[0]);
+        keep = alternate_bytes(w, phase[0]);
+        masked_case($sformatf("VADD ew %0d phase %0d", w, phase), make_op(VADD, 2'(e), 7'd40, 7'd30, 7'd31, 1'b1, 3'd1), 64'd0, keep);
+        if (e < 3)
+          masked_case($sformatf("VMUL ew %0d phase %0d", w, phase), make_op(VMUL, 2'(e), 7'd41, 7'd32, 7'd33, 1'b1, 3'd1), 64'd0, keep);
+        masked_case($sformatf("VBCAST ew %0d phase %0d", w, phase), make_op(VBCAST, 2'(e), 7'd42, 7'd0, 7'd0, 1'b1, 3'd1), ~64'd0, keep);
+      end
+    end
+
+    note("masked accumulates with alternate 32-bit lanes inactive, over an old accumulator");
+    for (int phase = 0; phase < 2; phase++) begin
+      alternate_mask(3'd2, 2'd2, phase[0]);
+      keep = alternate_bytes(32, phase[0]);
+      foreach (accumulates[i]) begin
+        op = make_op(accumulates[i], (i < 4) ? 2'(i % 2) : 2'd0, 7'(43 + i % 2), 7'd30, 7'd33, 1'b1, 3'd2);
+        masked_case($sformatf("accumulate 0x%02h ew %0d phase %0d", op.opcode, width_of(op.ew), phase), op, 64'd0, keep);
+      end
+    end
+
+    note("segmented reductions of 128, 256 and 512 bits over old data");
+    for (int e = 0; e < 4; e++) begin
+      w = width_of(2'(e));
+      alternate_mask(3'd3, 2'(e), 1'b0);
+      for (int segment = 0; segment < 3; segment++) begin
+        for (int masked = 0; masked < 2; masked++) begin
+          op = make_op(reductions[(e + segment + masked) % 5], 2'(e), 7'(44 + masked), 7'(30 + segment), 7'd0, masked[0], 3'd3);
+          scalar = {62'(rand64()), 2'(segment)};
+          masked_case($sformatf("reduction 0x%02h ew %0d segment %0d masked %0d", op.opcode, w, 128 << segment, masked),
+                      op, scalar, segment_first_bytes(w, segment));
+        end
+      end
+    end
+
+    note("narrowing over old data, masked with half the mask bits clear");
+    load(7'd34, '0);
+    load(7'd35, '0);
+    settle();
+    for (int e = 1; e < 4; e++) begin
+      alternate_mask(3'd4, 2'(e), 1'b1);
+      for (int s = 0; s < 2; s++) begin
+        op = make_op(s ? VNARROW : VNARROWU, 2'(e), 7'd46, 7'd34, 7'd35, 1'b1, 3'd4);
+        masked_case($sformatf("narrowing 0x%02h ew %0d of zero sources", op.opcode, width_of(2'(e))), op, 64'd0, '0);
+        op = make_op(s ? VNARROW : VNARROWU, 2'(e), 7'd47, 7'd30, 7'd31, 1'b1, 3'd4);
+        load(op.vd, nonzero_vector());
+        settle();
+        issue_watched(single(op), "narrowing of random sources");
+        read_back(op.vd, "narrowing of random sources", data);
+      end
+    end
+    watch_ready = 1'b0;
+  endtask
+
+  // Directed runs listed in one +test, separated by commas
+  string directed_names[$];
+
+  function automatic void split_test_list();
+    string part;
+    part = "";
+    directed_names.delete();
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        directed_names.push_back(part);
+        part = "";
+      end
+      else begin
+        part = {part, string'(test_name[i])};
+      end
+    end
+    directed_names.push_back(part);
+  endfunction
+
+  function automatic bit directed_run();
+    foreach (directed_names[i]) begin
+      if (!(directed_names[i] inside {"load_behind_stall", "pending_writes", "inactive_elements"}))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Main sequence
   initial begin
     model = new();
@@ -2012,6 +2583,9 @@ module viu_tb;
     load_percent = 10;
     config_percent = 3;
     ops_dest = 0;
+    load_rule_by_edges = 1'b0;
+    watch_ready = 1'b0;
+    ready_low_edges = 0;
     started = 1'b0;
     foreach (store_seen_cycle[i]) begin
       store_seen_cycle[i] = 0;
@@ -2021,6 +2595,8 @@ module viu_tb;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    current_run = test_name;
+    split_test_list();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     stim = new(model, seed);
@@ -2143,7 +2719,23 @@ module viu_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "random", "stall", "loads", "accum", "narrow", "scalar", "config", "reset", "ops"})) begin
+    if (directed_run()) begin
+      foreach (directed_names[i]) begin
+        current_run = directed_names[i];
+        case (directed_names[i])
+          "load_behind_stall": test_load_behind_stall();
+          "pending_writes": test_pending_writes();
+          default: test_inactive_elements();
+        endcase
+      end
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "random", "stall", "loads", "accum", "narrow", "scalar", "config", "reset", "ops"}) &&
+        !directed_run()) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
