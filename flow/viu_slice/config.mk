@@ -107,3 +107,4 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(VIU_FLOW_SCRIPTS)/slice_route.tcl

@@ -1,0 +1,10 @@
+# Slice routing margins
+
+# Repair at global route with margins for the routed wires
+# Routed wires raised the slew of the scan-enable tree about 30% over its
+# global-route estimate, past the Liberty limit, and the fast-corner hold of
+# the register-file inputs fell from +10 ps to +1.7 ps. Global-route repair
+# therefore keeps these margins.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 20

@@ -1,0 +1,91 @@
+Slice clock tree and routing
+============================
+
+The placed slice of the trial (24,602 cells, +20.5 ps at SS with an ideal
+clock) was taken through port buffering, the clock tree, global and detailed
+routing, fill and GDS. All runs used 4 threads.
+
+Clock tree (2026-12-20-slice-cts)
+---------------------------------
+
+The tree builder splits the clock's sinks into a register tree and a macro
+tree::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 5 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 354 sinks.
+
+The five pipe clock gates are the macro sinks, and each gated clock gets a
+subtree below its gate. In the trial of the previous day the register-file
+macros also hung on a macro tree, clocked ahead of the flip-flops, and hold
+repair needed 1,359 buffers. Three arrangements of the macro clock pins were
+tried on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pins
+     - macro arrival before repair (SS)
+     - hold buffers
+     - setup / hold after repair
+   * - on the tree builder's macro tree (trial)
+     - ahead of the flip-flops
+     - 1,359
+     - +0.3 / +10.0 ps
+   * - on the nearest leaf net of the register tree
+     - 347 ps (flip-flops 170 to 236 ps)
+     - 1,782
+     - +1.0 / +8.6 ps
+   * - one BUFx4 per macro on the net above the nearest leaf
+     - 282 ps, 161 ps slew
+     - 913
+     - +1.0 / +9.6 ps
+   * - one BUFx12 per clock pin on the net above the nearest leaf
+     - 264 ps
+     - 685
+     - +1.0 / +10.0 ps
+
+The nearest leaf lies 21 to 34 um from the macro pins, because the macros
+stand at the slice's outer edge and few flip-flops sit beside them, and each
+clock pin loads 25 fF. One strong buffer per pin, placed beside it, fixed
+both. The last arrangement is in ``flow/scripts/slice_post_cts.tcl``. The
+port buffers went in after the chains were stitched (76 output buffers). The
+command inserted no input buffers, because each of the 236 inputs already
+drives exactly one BUFx2 in the routed database.
+
+Routing (2026-12-20-slice-route)
+--------------------------------
+
+Global routing found no overflow, at 30.35% use of the routing resources.
+Repair at global route added 9 buffers for slew and 43 hold buffers, and left
+setup at +0.68 ps. Detailed routing took 72 minutes and 8 iterations, from
+8,692 violations after the first pass to none::
+
+    [INFO DRT-0199]   Number of violations = 8692.
+    [INFO DRT-0199]   Number of violations = 1840.
+    [INFO DRT-0199]   Number of violations = 1542.
+    [INFO DRT-0199]   Number of violations = 78.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report, with the SPEF read once for both corners, gave setup
++10.7 ps and hold +1.1 ps, and 81 pins over the Liberty slew limit::
+
+    u_load_queue.entries[129]$_DFFE_PP_/SE  320.00  415.60  -95.60 (VIOLATED)
+    max slew violation count 81
+
+The slew misses are the scan-enable branch of the load queue, whose routed
+wires are longer than the global router's estimate. With the SPEF read once
+for each corner, hold read +1.7 ps, at a register-file read-address input.
+
+Repair on the routed database (2026-12-20-slice-eco, failed)
+------------------------------------------------------------
+
+A repair script on the routed database found 6 nets over the slew limit
+with a 20% margin and 15 hold endpoints under 8 ps, inserted 21 buffers and
+destroyed the wires of the 42 nets that changed. The detailed router then
+took every net's guide again and reported 386,602 violations at 30% of its
+first pass, because it routed the whole design over the wires already
+there. The run was stopped, and the script was dropped. The margins went
+into the global-route repair instead (``flow/scripts/slice_route.tcl``: 20%
+on slew and capacitance, 20 ps of hold), and the slice was routed again from
+its clock tree.
