@@ -66,12 +66,12 @@ slice-cts: slice-place
 		$(call ORFS,viu_slice) do-cts
 
 slice-route: slice-cts
-	$(STAGE) slice-route-$(VARIANT) build/stamps/slice-cts-$(VARIANT).sha -- \
+	$(STAGE) slice-route-$(VARIANT) build/stamps/slice-cts-$(VARIANT).sha $(SCRIPTS)/slice_route.tcl -- \
 		$(call ORFS,viu_slice) do-route
 
 slice-final: slice-route
 	$(STAGE) slice-final-$(VARIANT) build/stamps/slice-route-$(VARIANT).sha -- \
-		$(call ORFS,viu_slice) do-finish
+		$(call ORFS,viu_slice) do-finish do-gds
 
 # Slice abstract: one timing view per corner, each in a session of its own,
 # because a session with several corners gives the fast view the slow
@@ -86,29 +86,34 @@ slice-abstract: slice-$(SLICE_FROM)
 		bash flow/scripts/slice_abstract.sh $(VARIANT) $(SLICE_STEM_$(SLICE_FROM))
 
 # Cluster stages
+CLUSTER_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,cluster_pins.tcl post_floorplan.tcl scan_replace.tcl outline_report.tcl cluster_macros.tcl cluster_regions.tcl cluster_pdn.tcl)
+CLUSTER_PLACE_HOOKS := $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_repair.tcl)
+CLUSTER_CTS_HOOKS := $(addprefix $(SCRIPTS)/,cluster_clock.tcl cluster_clock_post.tcl cluster_post_cts.tcl post_cts.tcl)
+CLUSTER_ROUTE_HOOKS := $(addprefix $(SCRIPTS)/,cluster_route.tcl)
+
 cluster-synth: slice-abstract
 	$(STAGE) cluster-synth-$(VARIANT) rtl flow/viu_cluster build/stamps/slice-abstract-$(SLICE_FROM)-$(VARIANT).sha -- \
 		$(call ORFS,viu_cluster) do-yosys-canonicalize do-yosys do-1_synth
 
 cluster-floorplan: cluster-synth
-	$(STAGE) cluster-floorplan-$(VARIANT) build/stamps/cluster-synth-$(VARIANT).sha flow/scripts flow/viu_cluster -- \
+	$(STAGE) cluster-floorplan-$(VARIANT) build/stamps/cluster-synth-$(VARIANT).sha $(CLUSTER_FLOORPLAN_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-floorplan
 
 cluster-place: cluster-floorplan
-	$(STAGE) cluster-place-$(VARIANT) build/stamps/cluster-floorplan-$(VARIANT).sha -- \
+	$(STAGE) cluster-place-$(VARIANT) build/stamps/cluster-floorplan-$(VARIANT).sha $(CLUSTER_PLACE_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-place
 
 cluster-cts: cluster-place
-	$(STAGE) cluster-cts-$(VARIANT) build/stamps/cluster-place-$(VARIANT).sha -- \
+	$(STAGE) cluster-cts-$(VARIANT) build/stamps/cluster-place-$(VARIANT).sha $(CLUSTER_CTS_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-cts
 
 cluster-route: cluster-cts
-	$(STAGE) cluster-route-$(VARIANT) build/stamps/cluster-cts-$(VARIANT).sha -- \
+	$(STAGE) cluster-route-$(VARIANT) build/stamps/cluster-cts-$(VARIANT).sha $(CLUSTER_ROUTE_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-route
 
 cluster-final: cluster-route
 	$(STAGE) cluster-final-$(VARIANT) build/stamps/cluster-route-$(VARIANT).sha -- \
-		$(call ORFS,viu_cluster) do-finish
+		$(call ORFS,viu_cluster) do-finish do-gds
 
 # Placement checks for continuous integration
 # The slice is placed; the cluster is judged on its synthesized netlist.

@@ -972,9 +972,11 @@ and M5 tracks of the cluster meet, and the formula then gives::
     w_base   = w_narrow / 0.93        = 88.56 um die
 
 The placed slice reads 52.5% in the base core and 56.5% in the narrow one.
-With 4.03 um channels, a 55.08 um spine and a 16 um east strip the cluster is
-383.5 x 234.36 um, and the narrow cluster is 356.655 um wide, exactly 93%
+With 4.03 um channels, a 55.08 um spine and a 16 um east strip the cluster
+was 383.5 x 234.36 um, and the narrow cluster 356.655 um wide, exactly 93%
 (run records ``2026-12-19-slice-trial`` and ``2026-12-20-cluster-trial``).
+Routing then set the spine at 71.28 um (see `Spine height`_), which makes the
+cluster 383.5 x 250.56 um.
 
 With the first estimate the spine and strips hold 17,000 cells. At the
 average cell area implied above (about 0.11 um2), that is about 1,900 um2 in
@@ -1053,6 +1055,30 @@ At 55 um the spine has 1,426 M2, 1,146 M4 and 859 M6 tracks, and the cut uses
 45% of them. If you change the wire count or the shares, recompute h_spine the
 same way.
 
+The placed trial netlist showed that this count is too low, and the spine is
+now 71.28 um. Global routing of the trial overflowed by 9,842 on M2, M4 and
+M6 between slice columns 2 and 3 (x = 260 to 280 um), not at the east end.
+About 2,250 nets cross that cut. The crossbar input registers have about 28
+loads each (crossbar multiplexers, reduction tree, element move and store
+port), so their buffered trees cross the cut about 830 times for 512 bits,
+and their inverted copies about 300 more, because the scan flip-flop has only
+an inverting output. Load data adds about 320 crossings, the reduction tree
+150, crossbar control 70 and dispatch 60. Measured in the global router's
+congestion report, the worst column needs about 2,430 horizontal tracks.
+
+With the router's layer derating set for the spine (40% of M2, 15% of M4 and
+10% of M6 held back), M2, M4 and M6 give about 40.35 horizontal tracks per um.
+Keeping 15% for repair buffers, the clock tree and the detailed router, the
+height is::
+
+    h_spine = 2430 / (0.85 * 40.35) = 70.9 um, rounded up to 132 rows = 71.28 um
+
+The cluster is then 383.5 x 250.56 um, and the narrow cluster keeps exactly
+93% of the base width. The placed cluster routes globally without overflow
+(run record ``2026-12-20-cluster-route``). The count is set by the netlist:
+keeping each crossbar input register's fanout on one polarity could save
+about 500 tracks, which has not been tried.
+
 Pins
 ----
 
@@ -1084,8 +1110,8 @@ The cluster pin counts come from the port list.
 The issue count is ``issue_valid``, ``issue_ready``, ``issue_config``, 64 bits
 of ``issue_scalar`` and 42 bits per slot.
 
-West pins fit easily in the 55 um of spine height, which holds 1,146 M4 and
-859 M6 tracks.
+West pins fit easily in the 71.28 um of spine height, which holds 1,485 M4
+and 1,113 M6 tracks.
 
 East pins use M4 and M6. At every second track they need 57 um of edge, and at
 every fourth track 114 um. Spread at the wider pitch and centered on the

@@ -67,16 +67,18 @@ endif
 
 # Outline
 # Two rows of four slices (88.56 x 89.10 um) with 4.032 um channels, a
-# spine of 55.08 um and an east strip of 16 um. The west margin of 0.432 um
-# is a whole number of sites and of 0.144 um steps, where the slices' M3 and
-# M5 pins meet the cluster's tracks; the north and south margins are two
-# rows. The narrow outline is exactly 93% of the base width, with 82.368 um
-# slices and a 14 um strip. Cores end on a whole site.
+# spine of 71.28 um and an east strip of 16 um. The spine's height is set by
+# the horizontal tracks that global routing needs across its worst cut
+# (Sarlat-VIU design specification, Spine height). The west margin of
+# 0.432 um is a whole number of sites and of 0.144 um steps, where the
+# slices' M3 and M5 pins meet the cluster's tracks; the north and south
+# margins are two rows. The narrow outline is exactly 93% of the base
+# width, with 82.368 um slices and a 14 um strip. Cores end on a whole site.
 export VIU_SLICE_CHANNEL = 4.032
-CLUSTER_DIE_base = 0 0 383.500 234.36
-CLUSTER_CORE_base = 0.432 0.54 383.022 233.82
-CLUSTER_DIE_narrow = 0 0 356.655 234.36
-CLUSTER_CORE_narrow = 0.432 0.54 356.184 233.82
+CLUSTER_DIE_base = 0 0 383.500 250.56
+CLUSTER_CORE_base = 0.432 0.54 383.022 250.02
+CLUSTER_DIE_narrow = 0 0 356.655 250.56
+CLUSTER_CORE_narrow = 0.432 0.54 356.184 250.02
 export DIE_AREA = $(CLUSTER_DIE_$(FLOW_VARIANT))
 export CORE_AREA = $(CLUSTER_CORE_$(FLOW_VARIANT))
 
@@ -90,14 +92,18 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(VIU_FLOW_SCRIPTS)/cluster_pdn.tcl
 
 # Placement
-# The spine and strip hold about 5,200 um2 of cells in 24,000 um2, and their
-# wiring, not their cells, fills them. At a target density of 0.4 and of 0.3
-# global routing overflowed alike on M2, M4 and M6 between x = 200 and 300
-# um, so spreading the crossbar does not relieve that cut; 0.4 keeps the
-# wires shorter. Spine chains use scan_in[35:32]; the slices' chains are
-# wired in the RTL.
+# The spine and strip hold about 5,200 um2 of cells in 30,000 um2, and their
+# wiring, not their cells, fills them. A lower target density (0.3) did not
+# relieve the spine's worst cut, and neither did fences that held the
+# crossbar at the middle of the spine or its registers at the slice edges,
+# so 0.4 stays and only the port registers are fenced. Spine chains use
+# scan_in[35:32]; the slices' chains are wired in the RTL.
 export PLACE_DENSITY = 0.40
 export DONT_BUFFER_PORTS = 1
+# The repair hook buffers the ports after the chains are stitched, and moves
+# the scalar buffers, which land in the rowless channel under their pins,
+# onto the nearest spine row.
+export VIU_BUFFER_PORTS = 1
 # improve_placement ignores the port fences and moved 233 port registers
 # out of them, so detailed placement stops at legalization.
 export ENABLE_DPO = 0
@@ -107,10 +113,15 @@ export POST_GLOBAL_PLACE_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VIU_FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
+# The trunk, arms and taps are built by the hook, and the tree builder only
+# builds the leaf nets below the taps, with LVT buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(VIU_FLOW_SCRIPTS)/cluster_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(VIU_FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(VIU_FLOW_SCRIPTS)/cluster_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(VIU_FLOW_SCRIPTS)/cluster_route.tcl
