@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
-.PHONY: all test reset-xcheck ci-flow early check-floorplan signoff scan-shift flat-timing floorplan-targets docs clean \
+.PHONY: all test reset-xcheck ci-flow early check-floorplan signoff bumps scan-shift flat-timing floorplan-targets docs clean \
 	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
 	images
@@ -132,6 +132,11 @@ check-floorplan:
 # Layout pictures
 images:
 	bash flow/scripts/layout_image.sh $(call RESULTS,viu_slice)/3_place.odb runs/images/viu_slice_place.png
+
+# Bump feed points of the cluster, for the sign-off IR drop
+bumps:
+	BUMP_DB=$(call RESULTS,viu_cluster)/2_floorplan.odb BUMP_OUT=signoff/viu_cluster.bumps.toml \
+		openroad -no_init -exit scripts/bump_sources.tcl
 
 # Project checks on the routed levels, each with its known-bad case
 scan-shift:

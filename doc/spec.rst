@@ -908,7 +908,12 @@ through M7 to the M6 pins of the slices.
 The cluster is fed from a bump array with a 50 um pitch for each net, with
 VDD and VSS offset by 25 um. Each bump feeds all points of the M9 straps
 under its 16 um pad, not only one point. The sign-off IR check uses these
-feed points.
+feed points. VDD bumps stand at x, y = 25 + 50i, 25 + 50j um from the die's
+lower left corner and VSS bumps at 50 + 50i, 50 + 50j um, so the two nets are
+offset by 25 um in both directions. ``scripts/bump_sources.tcl`` reads the M9
+straps of each net from the floorplan and writes a feed point every 2 um
+along each strap under a pad into ``signoff/viu_cluster.bumps.toml``
+(``make bumps``), which the cluster's sign-off configuration includes.
 
 The static IR-drop budget is 3% of the supply per rail. Drops at the two
 levels add, because the cluster grid delivers the current to the slice pins

@@ -1,6 +1,8 @@
 # Cluster sign-off
 
-include = "signoff/viu_cluster.limits.toml"
+# The bump feed points are generated from the floorplan by
+# scripts/bump_sources.tcl (make bumps).
+include = ["signoff/viu_cluster.limits.toml", "signoff/viu_cluster.bumps.toml"]
 design = "designs/viu_cluster.json"
 name = "viu_cluster-$variant"
 
