@@ -56,7 +56,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/viu_slice_fast.lib
 # reduction adders' carry-in, zero result bits) and took 1,760 tie cells.
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM pass re-encoded a two-bit register of the add pipe into three
+# flip-flops, so the netlist's registers no longer matched the RTL's one to
+# one, and it is switched off.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # ABC maps to LVT alone; repair swaps cells on failing paths to SLVT.

@@ -54,7 +54,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # more area for them.
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM pass re-encoded a two-bit register of the add pipe into three
+# flip-flops, so the netlist's registers no longer matched the RTL's one to
+# one, and it is switched off.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # ABC maps to LVT alone, and repair swaps cells on failing paths to SLVT,
