@@ -89,3 +89,48 @@ there. The run was stopped, and the script was dropped. The margins went
 into the global-route repair instead (``flow/scripts/slice_route.tcl``: 20%
 on slew and capacitance, 20 ps of hold), and the slice was routed again from
 its clock tree.
+
+Routing with repair margins (2026-12-20-slice-route-2)
+------------------------------------------------------
+
+The same clock-tree database was routed again with the margins. Global-route
+repair found 11 slew violations and inserted 997 hold buffers (43 without
+the hold margin), with no overflow. Detailed routing took 91 minutes and 7
+iterations, from 8,879 violations to none. The final report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routing
+     - with margins
+   * - setup, SS (flow report)
+     - +10.7 ps
+     - +8.4 ps
+   * - hold violations (flow report)
+     - 0
+     - 0
+   * - pins over the slew limit
+     - 81 (worst 416 ps)
+     - 24 (worst 338 ps)
+   * - design area (cells and macros)
+     - 4,177 um2, 54% of the core
+     - 4,249 um2, 55% of the core
+
+The scan-enable branch of the load queue still misses the 320 ps limit by
+up to 18 ps, because the 20% slew margin at global route does not cover the
+routed wire of that branch. Its load-queue flip-flops span the slice, and
+the net needs a fanout limit in the flow's constraints or a larger margin,
+which is left for the next routing. The routed picture is
+``runs/images/viu_slice_route.png``.
+
+Utilization against the narrow outline
+--------------------------------------
+
+The outline was sized from the placed trial (4,040 um2 of cells, taps and
+macros) so that the narrow core holds 56%. The clock tree, hold buffers and
+repair add 5% of area, so the routed base slice would fill 59.4% of the
+narrow core (4,249 um2 over 7,153 um2). The narrow slice must be about
+2.7 um wider (84.7 um of core) to hold 56% after routing, and the base
+outline follows from it at 93%. That change moves every slice pin and the
+cluster outline, and it is left for the narrow revision's floorplan.

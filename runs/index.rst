@@ -92,6 +92,60 @@ blank until a run reaches the stage that measures them.
      - 9,424
      -
      - 35,465 cells
+   * - 2026-12-20-slice-cts
+     - viu_slice
+     - clock tree, register files on their own buffers
+     - +1.0
+     - 0
+     - +10.0
+     -
+     -
+     - 685 hold buffers
+   * - 2026-12-20-slice-route
+     - viu_slice
+     - detailed routing, fill, GDS (sign-off copy ``r1``)
+     - +10.7
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 25,386 cells, 54.2% of the core
+   * - 2026-12-20-slice-eco
+     - viu_slice
+     - repair on the routed database, stopped in detailed routing
+     -
+     -
+     -
+     -
+     - 386,602
+     -
+   * - 2026-12-20-cluster-route
+     - viu_cluster
+     - global-route probe, 71.28 um spine
+     - +10.9
+     - 0
+     -
+     - 0
+     -
+     - 42,100 cells
+   * - 2026-12-20-cluster-cts
+     - viu_cluster
+     - clock tree with trunk, arms and taps
+     - +0.1
+     - 0
+     - +8.0
+     -
+     -
+     - 5,624 hold buffers
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0a7b936``, after the slice had been routed
+and the cluster placed with it. From there on an RTL change must name, in
+its commit message, the report, review or failing test that calls for it.
+Line and branch coverage (at least 90% each) runs in CI with the test
+command.
 
 Records
 -------
@@ -99,3 +153,5 @@ Records
 - `Slice trial netlist through placement <2026-12-19-slice-trial.rst>`_
 - `Cluster trial netlist through placement <2026-12-20-cluster-trial.rst>`_
 - `Testbench and mutants on the first complete RTL <2026-12-20-function.rst>`_
+- `Slice clock tree and routing <2026-12-20-slice-route.rst>`_
+- `Cluster spine height, clock tree and routing <2026-12-20-cluster-route.rst>`_
