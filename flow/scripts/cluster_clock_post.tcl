@@ -343,9 +343,11 @@ if {$count > 0} {
 puts [format "cluster_clock_post: slice pins at %.1f ps, spine registers to %.1f ps" $slice_mean $target]
 
 # Add chains to the units
-# The delay that a tap's units share goes in front of its spine buffer. The
-# first round leaves every unit one buffer of its own to size at the end.
-for {set round 1} {$round <= 4} {incr round} {
+# The delay that a tap's units share goes in front of its spine buffer, and
+# every unit keeps at least one buffer of its own to size at the end. The
+# first round lays only the shared chains and stops a tenth short, because
+# an error per buffer adds up along a long chain.
+for {set round 1} {$round <= 5} {incr round} {
   set arrivals [viu_clock_measure]
   set added $::viu_clock_added
   dict for {tap entry} $taps {
@@ -355,15 +357,19 @@ for {set round 1} {$round <= 4} {incr round} {
         dict set needs $name [expr {$target - [dict get $arrivals $name]}]
       }
     }
-    set shared [tcl::mathfunc::min {*}[dict values $needs]]
+    set least [tcl::mathfunc::min {*}[dict values $needs]]
+    set shared [expr {$least - $::viu_clock_first}]
     if {$round == 1} {
-      set shared [expr {$shared - $::viu_clock_first}]
+      set shared [expr {$shared - 0.1 * $least}]
     }
     set count [viu_clock_count $shared [viu_clock_next [lindex $entry 1]]]
     set shared 0.0
     if {$count > 0} {
       set shared [expr {[viu_clock_next [lindex $entry 1]] + ($count - 1) * $::viu_clock_step}]
       viu_clock_delay [lindex $entry 1] $count spine_$tap
+    }
+    if {$round == 1} {
+      continue
     }
     dict for {name need} $needs {
       set iterm [lindex [dict get $units $name] 1]
@@ -374,7 +380,10 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   if {$::viu_clock_added == $added} {
-    break
+    if {$round > 1} {
+      break
+    }
+    continue
   }
   viu_clock_settle
   set arrivals [viu_clock_measure]
