@@ -134,3 +134,68 @@ narrow core (4,249 um2 over 7,153 um2). The narrow slice must be about
 2.7 um wider (84.7 um of core) to hold 56% after routing, and the base
 outline follows from it at 93%. That change moves every slice pin and the
 cluster outline, and it is left for the narrow revision's floorplan.
+
+Sign-off of the routed slice (viu_slice-base)
+---------------------------------------------
+
+``signoff run signoff/viu_slice.toml`` ran every check in both modes on the
+second routing (4 jobs, 55 minutes). The first routing was signed off from a
+copy of its results as ``viu_slice-r1`` before it was replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``r1`` (first routing)
+     - ``base`` (with margins)
+   * - setup, func, SS
+     - +10.7 ps
+     - +8.4 ps
+   * - hold, func, FF
+     - +1.7 ps
+     - +8.1 ps
+   * - hold, shift, FF
+     - -10.7 ps, 141 endpoints
+     - -0.5 ps, 1 endpoint
+   * - pins over the slew limit, SS / FF
+     - 81 / 99
+     - 24 / 38
+   * - port-register skew
+     - 24.6 ps
+     - 24.8 ps
+   * - clock latency, skew, clock-pin slew at TT
+     - 220 ps, 48 ps, 22 ps
+     - 221 ps, 47 ps, 22 ps
+   * - static IR drop (limit 0.75%)
+     - 0.72%
+     - 0.72%
+   * - power, TT, workload
+     - 35.3 mW
+     - 35.4 mW
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers
+   * - utilization (sign-off's)
+     - 54.2%
+     - 55.2%
+
+The shift-mode hold misses of ``r1`` were input paths: shift mode allows no
+minimum input delay above zero, while the flow repaired with the functional
+20 ps. The hold margin at global route covered all but one endpoint. The
+remaining misses, each listed in ``signoff/pending``::
+
+    fail hold/shift/FF: -0.000514 ns (at least 0), xin_data[5] to return_data[5]$_DFF_P_/D
+    fail slew/func/SS: 24 pins over; worst u_load_queue.entries[356]$_DFFE_PP_/SE 0.3379 ns (at most 0.32)
+    fail registers: 10 of 1661 registers' next states differ from the RTL: u_add_pipe.compare_kind[0], ...
+    note: 1 registers of the final netlist have no partner: u_add_pipe.compare_kind[2]
+
+The last one is Yosys's FSM pass, which re-encoded the add pipe's two-bit
+``compare_kind`` register into three flip-flops. A synthesis with ``-nofsm``
+keeps two flip-flops; the flow now sets it, and the slice must be rebuilt
+with it. The DRC deck ran on 36 of the die's 81 windows, and 20,630 markers
+in 15 rules that stock blocks also break were not judged, as sign-off does
+for ASAP7. LVS traced metal and vias to the cells' pins, because ASAP7 has no
+LVS deck. The run read the ``signoff/pending`` of that time, so its verdict
+also names rows that no longer fail.
+
+Not done: the narrow outline, and a run with ``--record``.

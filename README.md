@@ -21,43 +21,47 @@ corner), first in the base outline and then in an outline 7% narrower.
 The design is **not signed off**. The RTL is frozen (see below). The slice of
 the base revision is routed, with a GDS and a whole `signoff run` in both
 modes. The cluster of the base revision is placed and clock-tree built in a
-taller outline and is being routed; it has no whole `signoff run` yet. The
+taller outline (383.5 x 250.56 um) and routes globally without overflow;
+its detailed routing, GDS and whole `signoff run` are not done yet. The
 narrow revision has not been started. Every miss stands in `signoff/pending`
 with its figure.
 
 Figures below come from commit `0a7b936` (RTL and testbench) and, for the
-layout, from the flow of commit `c02a6b3`, unless the table names another
-run. The flow of later commits turns Yosys's FSM pass off
+layout, from the flow of commit `c02a6b3` (slice hooks of `e46ae83`),
+unless the table names another run. The flow of later commits turns Yosys's FSM pass off
 (`SYNTH_ARGS = -noabc -nofsm`), and no database of this README was built
 with that setting yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +10.7 ps, hold +12.5 ps (SS), +1.7 ps (FF), sign-off's own extraction | `signoff run`, slice `r1` |
-| core clock, cluster | 1.111 ns | +0.1 ps setup and +8.0 ps hold after the clock tree (flow estimate) | `2026-12-20-cluster-cts` |
-| scan shift clock, slice | 10 ns | setup +7.6 ns; hold misses by 10.7 ps at FF on 141 input paths | `signoff run`, slice `r1` |
+| core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +8.4 ps at SS; func hold +8.1 ps at FF; sign-off's own extraction | `signoff run`, slice `base` |
+| core clock, cluster | 1.111 ns | +1.7 ps setup and +11.9 ps hold at global route (flow estimate); not yet timed by sign-off | `2026-12-20-cluster-route-2` |
+| scan shift clock, slice | 10 ns | setup +7.6 ns; hold misses by 0.5 ps at FF on one input path | `signoff run`, slice `base` |
+| port registers within 5% of the mean clock arrival | 55.6 ps | slice 24.8 ps (sign-off); cluster groups within 41 ps at SS (flow estimate after the tree) | `signoff run`, slice `base`; `2026-12-20-cluster-cts` |
 | int8 multiply-accumulates a cycle | at least 60 | 64.0 | bench `+test=workload` |
 | operations a cycle | at least 1.9 | 2.0 | bench `+test=workload` |
 | dot-product latency | at most 7 cycles | 6 | bench `+test=workload` |
 | dependent accumulates back to back | every cycle | 623 bundles in 623 cycles | bench `+test=workload` |
-| slice utilization, narrow outline | 56% | 58.4% of the narrow core from the routed base slice (54.2% of the base core) | `signoff run`, slice `r1` |
-| channels between slices | at most 10 um | 4.032 um | `scripts/floorplan_targets.sh` on the trial placement |
-| SLVT share of cells | at most 28% per level | slice 0.1% (36 cells), cluster under 0.1% | `scripts/floorplan_targets.sh` |
-| slice cells | 52,000 | 22,325 logic cells | `signoff run`, slice `r1` |
-| static IR drop, slice | 0.75% | 0.72% (5.05 mV), fed at its M6 pins | `signoff run`, slice `r1` |
+| slice utilization, narrow outline | 56% | 59.4% of the narrow core from the routed base slice (55.2% of the base core) | `scripts/floorplan_targets.sh` on slice `base` |
+| channels between slices | at most 10 um | 4.032 um, six equal channels | `scripts/floorplan_targets.sh` on the cluster clock-tree database |
+| SLVT share of cells | at most 28% per level | slice 0.3% (83 cells), cluster 0.3% (160 cells) | `scripts/floorplan_targets.sh` |
+| slice cells | 52,000 | 22,325 logic cells | `signoff run`, slice `base` |
+| static IR drop, slice | 0.75% | 0.72% (5.05 mV), fed at its M6 pins | `signoff run`, slice `base` |
 | static IR drop, cluster | 2.25% | not run | |
-| slice power (TT, workload) | none | 35.3 mW, of which 28.1 mW in the four register files | `signoff run`, slice `r1` |
+| slice power (TT, workload) | none | 35.4 mW, of which about 28 mW in the four register files | `signoff run`, slice `base` |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 99.8% | `make test` |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains and 36 cluster chains pass on the trial netlists | `scripts/scan_shift.sh` |
-| mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75% in control | `signoff run`, slice `r1` |
+| scan shift through every chain | every chain | 4 slice chains pass on the routed slice; 36 cluster chains pass on the placed trial netlist | `scripts/scan_shift.sh` |
+| mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75% in control | `signoff run`, slice `base` |
 
-The slice run `r1` is the first routed slice (commit `f027f47`'s clock tree,
-then routing), signed off from a copy of its results. Its misses are the
-scan-enable slew (81 pins over 320 ps), the shift-mode hold on input paths
-(−10.7 ps), and ten registers that the FSM pass re-encoded (the `rtl`
-check). The slice is being routed again with repair margins; see
-`runs/2026-12-20-slice-route.rst`.
+The slice run `base` is the whole `signoff run` of the routed slice (both
+modes, every check). Its misses are the scan-enable slew (24 pins up to
+338 ps at SS against 320 ps), one shift-mode hold miss of 0.5 ps, and ten
+registers that Yosys's FSM pass re-encoded (the `rtl` check). DRC, LVS as
+far as the kit allows, IR drop, power, gate-level simulation, equivalence,
+crossings and clocks pass. The run read an earlier `signoff/pending`, so
+its verdict also lists rows that no longer fail; the committed file holds
+only the misses. See `runs/2026-12-20-slice-route.rst`.
 
 RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
