@@ -110,9 +110,21 @@ architecture asks for (finding R6). Before repair, setup read -63.1 ps and
 hold -81.0 ps. The hold misses were at the 1,680 load-data port registers,
 fed straight from the ``load_data`` inputs, and repair added 5,624 hold
 buffers, several per input. After repair setup read +0.1 ps and hold
-+8.0 ps. Why those inputs missed by 81 ps has not been read from the paths
-yet, and the buffers are a large share of the spine's repair area, so this
-is the first thing to read before the next cluster run.
++8.0 ps. The buffers are a large share of the spine's repair area.
+
+A hold path read afterwards at the fast corner on the clock-tree database
+(placement-estimated wires, ``load_data[69]`` to
+``u_load_port.port_data[69]``) shows the cause. The input delay counts from
+the mean-arrival register, a column-1 leaf register clocked at 312.5 ps,
+while the east port register is clocked at 372.0 ps, 60 ps later. At SS both
+arrive within a few ps of 564 ps. The column leaves were padded with chains
+of BUFx2 (about 18 ps each at SS, 9.5 ps at FF), while the east arm's delay
+is mostly long BUFx12 stages and wire, which shrink less at FF. Balancing
+with delay-cell chains at SS alone therefore leaves the port groups apart at
+FF, and hold repair fills the difference on every load-data input. The fix
+is to balance at both corners, or to pad with the same cells and wire as the
+arms. Sign-off judges port skew at every corner, so the fast corner must be
+read there as well once the cluster is routed.
 
 The project's target check read the clock-tree database at SS with
 placement-estimated wires and the routed slice's slow view
