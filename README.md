@@ -67,6 +67,9 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
+CI (`.ci/run`) on a clean clone of commit `32111cf` with an empty HOME passed
+in 47 minutes, on a machine also running the flows of both levels.
+
 Open items, each with its figure, are in `signoff/pending`. The run records
 are in `runs/`.
 
