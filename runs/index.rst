@@ -110,6 +110,15 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      - 25,386 cells, 54.2% of the core
+   * - 2026-12-20-slice-route-2
+     - viu_slice
+     - detailed routing with repair margins, fill, GDS, whole sign-off run (``base``)
+     - +8.4
+     - 0
+     - +8.1 (FF); shift -0.5
+     - 0
+     - 0
+     - 26,346 cells, 55.2% of the core
    * - 2026-12-20-slice-eco
      - viu_slice
      - repair on the routed database, stopped in detailed routing
@@ -137,6 +146,15 @@ blank until a run reaches the stage that measures them.
      -
      -
      - 5,624 hold buffers
+   * - 2026-12-20-cluster-route-2
+     - viu_cluster
+     - global route, detailed routing running at the stop
+     - +1.7
+     - 0
+     - +11.9
+     - 0
+     -
+     -
 
 RTL freeze
 ----------

@@ -63,6 +63,10 @@ crossings and clocks pass. The run read an earlier `signoff/pending`, so
 its verdict also lists rows that no longer fail; the committed file holds
 only the misses. See `runs/2026-12-20-slice-route.rst`.
 
+Figures that pass through the register-file macros (their paths, power and
+IR drop) rest on the macros' typical-only views with a 10% derate, and the
+cluster's figures rest on the slice's abstract views, so both are estimates.
+
 RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
