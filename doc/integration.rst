@@ -97,12 +97,11 @@ reordering.
 
 The sizes in *Sarlat-VIU design specification*, Sizes and margins, are first
 estimates. The LEF of each revision gives the final outline and pin
-positions. Routing of the base revision made the spine 71.28 um tall, so the
-cluster is 383.5 x 250.56 um, about 16 um taller than the plan's first
-outline. The narrow revision keeps that height. The slice may also grow by
-about 2.7 um in width before the narrow revision is built, which would widen
-both revisions by about 11 um, because the routed slice fills 59% of the
-narrow core against the 56% it must hold.
+positions. Routing of the base revision made the spine 71.28 um tall, and
+the routed slice was 6 um too narrow to hold 56% in the narrow outline, so
+the slice is 94.608 x 89.10 um and the cluster 407.7 x 250.56 um, about
+28 um wider and 28 um taller than the plan's first outline. The narrow
+cluster is 379.161 um wide and keeps that height.
 
 
 Obligations on the core

@@ -976,12 +976,28 @@ and M5 tracks of the cluster meet, and the formula then gives::
     w_narrow = 4,040 / (0.56 * 88.02) = 82.0 um   (82.37 um die, 81.28 um core)
     w_base   = w_narrow / 0.93        = 88.56 um die
 
-The placed slice reads 52.5% in the base core and 56.5% in the narrow one.
+The placed slice read 52.5% in the base core and 56.5% in the narrow one.
 With 4.03 um channels, a 55.08 um spine and a 16 um east strip the cluster
 was 383.5 x 234.36 um, and the narrow cluster 356.655 um wide, exactly 93%
 (run records ``2026-12-19-slice-trial`` and ``2026-12-20-cluster-trial``).
-Routing then set the spine at 71.28 um (see `Spine height`_), which makes the
-cluster 383.5 x 250.56 um.
+
+That outline was sized from the placed area, and the clock tree, hold
+buffers and repair after placement added about 5% to it. The routed slice
+holds 4,249 um2 of cells, taps and macros (run record
+``2026-12-20-slice-route``), which is 59.4% of the 81.28 um narrow core.
+The outline is therefore sized again from the routed area::
+
+    w_narrow = 4,249 / (0.56 * 88.02) = 86.2 um   (87.984 um die, 86.886 um core)
+    w_base   = w_narrow / 0.93        = 94.608 um die (93.474 um core)
+
+The routed area then fills 55.6% of the narrow core and 51.6% of the base
+core. The narrow die is 93.0% of the base die, and both cores end on a whole
+site. The placed slice must read at most 56% of the narrow core, which
+leaves the clock tree and repair their room.
+
+With 4.032 um channels, a 16.25 um east strip and the spine of 71.28 um (see
+`Spine height`_), the cluster is 407.7 x 250.56 um. The narrow cluster is
+379.161 um wide, exactly 93%, and its east strip is 14.18 um wide.
 
 With the first estimate the spine and strips hold 17,000 cells. At the
 average cell area implied above (about 0.11 um2), that is about 1,900 um2 in
@@ -1078,8 +1094,8 @@ height is::
 
     h_spine = 2430 / (0.85 * 40.35) = 70.9 um, rounded up to 132 rows = 71.28 um
 
-The cluster is then 383.5 x 250.56 um, and the narrow cluster keeps exactly
-93% of the base width. The placed cluster routes globally without overflow
+The cluster was then 383.5 x 250.56 um, and it is 407.7 x 250.56 um with
+the wider slice of `Outline from area`_. The placed cluster routed globally without overflow
 (run record ``2026-12-20-cluster-route``). The count is set by the netlist:
 keeping each crossbar input register's fanout on one polarity could save
 about 500 tracks, which has not been tried.

@@ -342,9 +342,11 @@ if {$level eq "viu_slice"} {
   set utilization [expr {100 * $used / (($core_x1 - $core_x0) * $core_height)}]
   set narrow_utilization [expr {100 * $used / (($narrow_core_x1 - $narrow_core_x0) * $core_height)}]
 
-  # Utilization, 56% in the narrow outline
-  verdict utilization [expr {$narrow_utilization >= 54.0 && $narrow_utilization <= 58.0}] \
-    [format "%.1f%% of this core, %.1f%% of the narrow core (56%% +- 2)" \
+  # Utilization, at most 56% in the narrow outline
+  # The clock tree and repairs add about five points after placement, so the
+  # placed slice must leave that room, and an outline below 50% is oversized.
+  verdict utilization [expr {$narrow_utilization >= 50.0 && $narrow_utilization <= 56.0}] \
+    [format "%.1f%% of this core, %.1f%% of the narrow core (50%% to 56%%)" \
       $utilization $narrow_utilization]
 
   # Register-file macros along the north edge, flush, as facing pairs

@@ -144,8 +144,8 @@ if {"utilization" in $checks && $level eq "viu_slice"} {
   puts [format "floorplan_targets: utilization = (standard cells %.1f um2 + macros %.1f um2) / core %.1f um2" \
     $cell_area $macro_area $core_area]
   puts "floorplan_targets: standard cells include taps and ties, and leave out filler and decap ($physical cells) and the macro halos"
-  verdict utilization [expr {$narrow <= 57.0}] [format \
-    "%.1f%% in the narrow core of %.1f um2 (limit 57.0%%, target 56%%), %.1f%% in this outline" \
+  verdict utilization [expr {$narrow <= 56.0}] [format \
+    "%.1f%% in the narrow core of %.1f um2 (limit 56.0%%), %.1f%% in this outline" \
     $narrow $narrow_area $base]
   lappend summary [format "utilization %.1f%% narrow, %.1f%% here" $narrow $base]
 }

@@ -69,19 +69,19 @@ override DONT_USE_CELLS += *_ASAP7_75t_SL
 endif
 
 # Outline
-# Two rows of four slices (88.56 x 89.10 um) with 4.032 um channels, a
+# Two rows of four slices (94.608 x 89.10 um) with 4.032 um channels, a
 # spine of 71.28 um and an east strip of 16 um. The spine's height is set by
 # the horizontal tracks that global routing needs across its worst cut
 # (Sarlat-VIU design specification, Spine height). The west margin of
 # 0.432 um is a whole number of sites and of 0.144 um steps, where the
 # slices' M3 and M5 pins meet the cluster's tracks; the north and south
 # margins are two rows. The narrow outline is exactly 93% of the base
-# width, with 82.368 um slices and a 14 um strip. Cores end on a whole site.
+# width, with 87.984 um slices and a 14.2 um strip. Cores end on a whole site.
 export VIU_SLICE_CHANNEL = 4.032
-CLUSTER_DIE_base = 0 0 383.500 250.56
-CLUSTER_CORE_base = 0.432 0.54 383.022 250.02
-CLUSTER_DIE_narrow = 0 0 356.655 250.56
-CLUSTER_CORE_narrow = 0.432 0.54 356.184 250.02
+CLUSTER_DIE_base = 0 0 407.700 250.56
+CLUSTER_CORE_base = 0.432 0.54 407.214 250.02
+CLUSTER_DIE_narrow = 0 0 379.161 250.56
+CLUSTER_CORE_narrow = 0.432 0.54 378.648 250.02
 export DIE_AREA = $(CLUSTER_DIE_$(FLOW_VARIANT))
 export CORE_AREA = $(CLUSTER_CORE_$(FLOW_VARIANT))
 

@@ -68,16 +68,16 @@ override DONT_USE_CELLS += *_ASAP7_75t_SL
 endif
 
 # Outline
-# Sized from the synthesized area with scan flops (3072 um2 of cells and
-# 936 um2 of macros) so that the narrow outline, 93% of the base width,
-# holds 56% utilization; the base then holds 52%. Both keep the height.
+# Sized from the routed slice (4,249 um2 of cells, taps and macros) so that
+# the narrow outline, 93% of the base width, holds 56% utilization with a
+# little room; the base then holds 51.6%. Both keep the height.
 # Widths are multiples of 0.144 um, where M3 and M5 tracks meet in the
 # cluster. The core is inset by two rows and ten sites, and ends on a
 # whole site.
-SLICE_DIE_base = 0 0 88.560 89.10
-SLICE_CORE_base = 0.54 0.54 88.020 88.56
-SLICE_DIE_narrow = 0 0 82.368 89.10
-SLICE_CORE_narrow = 0.54 0.54 81.810 88.56
+SLICE_DIE_base = 0 0 94.608 89.10
+SLICE_CORE_base = 0.54 0.54 94.014 88.56
+SLICE_DIE_narrow = 0 0 87.984 89.10
+SLICE_CORE_narrow = 0.54 0.54 87.426 88.56
 export DIE_AREA = $(SLICE_DIE_$(FLOW_VARIANT))
 export CORE_AREA = $(SLICE_CORE_$(FLOW_VARIANT))
 

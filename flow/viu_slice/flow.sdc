@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # The scan enable is left free here, so that shift paths get hold repair at
 # the core period. The sign-off modes hold it by case analysis.
 
+# Slew target for repair
+# Sign-off's extraction read the scan-enable tree 20% slower than global
+# route did, so the flow repairs to three quarters of the 320 ps limit.
+set_max_transition 240 [current_design]
+
 # Port loads
 # Drivers are left out, because the block's timing views are written from
 # this file and would count a driver's delay into every arc.
