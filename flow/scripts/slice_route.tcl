@@ -8,3 +8,8 @@
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 20
+
+# Keep setup margin for the routed wires
+# Setup fell from +1.1 ps at global route to -6.7 ps at sign-off on the
+# add pipe's result paths.
+set ::env(SETUP_SLACK_MARGIN) 15

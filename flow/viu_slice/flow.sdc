@@ -35,8 +35,10 @@ set outside [at_mean_arrival clk]
 
 # Dispatch, load and return inputs from spine registers
 set spine_inputs [get_ports {rst d_* ld_* xin_*}]
+# The shift mode gives these inputs no minimum delay, so hold is repaired
+# against zero here, 20 ps below the functional budget.
 set_input_delay {*}$outside -max 650 $spine_inputs
-set_input_delay {*}$outside -min 20 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
 
 # Add-pipe result and shuffle index to the spine input registers
 set spine_outputs [get_ports {xout_*}]
