@@ -863,8 +863,8 @@ Clock structure
 
 The clock enters on the west edge at the spine centerline and runs unbranched
 along the centerline to the middle of the slice array, level with the channel
-between slices 1 and 2 (x = 182 um in the base outline, 169.7 um in the narrow
-one). The trunk drives nothing on its way.
+between slices 1 and 2 (x = 195.7 um in the base outline, 182.4 um in the
+narrow one). The trunk drives nothing on its way.
 
 From the middle, seven arms built to one delay reach:
 
@@ -1158,7 +1158,7 @@ of their mean clock arrival at every corner, which is 55.6 ps either side at
 A trunk that ran linearly from the west entry and tapped each group as it
 passed would give the port groups arrivals that grow with their distance from
 the west edge. The issue registers are at the west end, the scalar registers
-near x = 182 um and the load and store registers at the east end, about 370 um
+near x = 196 um and the load and store registers at the east end, about 370 um
 from the issue registers. The first estimate for such a trunk puts the issue
 registers about 64 ps before the mean arrival and the load and store registers
 about 68 ps after it. Both ends lie about 65 ps from the mean and miss the
@@ -1174,6 +1174,17 @@ is built. The design goal is to keep the seven arm ends within 20 ps of each
 other at SS, which leaves about 35 ps of the half window for the leaf trees.
 The clock-tree arrival report after CTS gives the arrival at each tap and port
 group at SS, and sign-off checks the port skew at every corner.
+
+Hold at the input ports costs delay on every input, however well the tree is
+matched. The input budgets count from the register nearest the mean arrival,
+and with 5% OCV that register's early arrival and a port register's late
+arrival differ by a tenth of the insertion delay. At the cluster the port
+registers are clocked about 560 ps after ``clk`` at SS (trunk, arm, tap and a
+leaf tree built to the slice's insertion delay), so a minimum input delay of
+zero leaves each load-data and issue input about 55 ps short of its hold
+check, against an input path of about 12 ps. Hold repair therefore puts
+about 5,700 buffers on these inputs. Only a shorter tree or a minimum input
+delay from the core would remove them.
 
 IR-drop split
 -------------
