@@ -6,6 +6,10 @@ include = ["signoff/viu_cluster.limits.toml", "signoff/viu_cluster.bumps.toml"]
 design = "designs/viu_cluster.json"
 name = "viu_cluster-$variant"
 
+# The cluster is read flat for DRC and LVS, about nine slices of layout, so
+# every tool gets four times its usual time.
+patience = 4
+
 [vars]
 variant = "base"
 

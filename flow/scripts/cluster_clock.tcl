@@ -9,13 +9,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Place a buffer driving a new net
+# The net is named apart from the buffer (clknet_ for clock_), because a
+# Verilog netlist cannot hold a wire and a cell of one name.
 proc viu_clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [regsub {^clock_} $name clknet_]]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {

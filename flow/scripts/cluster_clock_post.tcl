@@ -94,7 +94,7 @@ proc viu_clock_delay {iterm count label} {
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins [viu_clock_pin $iterm] -buffer_cell [lindex $::viu_clock_delay_cells 0] \
-      -location $location -buffer_name clock_delay_$label -net_name clock_delay_$label
+      -location $location -buffer_name clock_delay_$label -net_name clknet_delay_$label
   }
   incr ::viu_clock_added $count
 }

@@ -128,3 +128,6 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(VIU_FLOW_SCRIPTS)/cluster_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VIU_FLOW_SCRIPTS)/cluster_final_report.tcl
