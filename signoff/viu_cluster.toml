@@ -42,6 +42,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# The four port flags are cleared by rst_n itself, so that no handshake or
+# valid occurs while it is low. Their inputs stay low until the synchronized
+# reset ends, so the clear is released while each flag already holds 0.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sequencer.u_issue_port.issue_ready", "u_load_port.load_ready", "u_store_port.store_valid", "u_scalar_port.scalar_valid"]
+modes = ["func"]
+reason = "asynchronous clear of the four port flags, released while their inputs hold 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -43,7 +43,10 @@ SLICE_VARIANT ?= $(FLOW_VARIANT)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/viu_slice/$(SLICE_VARIANT)
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/viu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_RESULTS)/viu_slice_slow.lib
-export GDS_ALLOW_EMPTY = viu_slice
+# The routed slice's GDS is merged in, so the cluster's GDS holds every
+# slice's layout. The register files stay empty, as in the slice's own GDS.
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # Corners
 export CORNER = WC
