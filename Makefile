@@ -16,14 +16,14 @@ RESULTS = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(or $(2),$(VARIANT)) DONT_USE_CELLS='$(DONT_USE)' \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1)
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
 .PHONY: all test reset-xcheck ci-flow early check-floorplan signoff bumps scan-shift flat-timing floorplan-targets docs clean \
-	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
+	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
+	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
 	images
 
 all: cluster-final
@@ -73,17 +73,48 @@ slice-final: slice-route
 	$(STAGE) slice-final-$(VARIANT) build/stamps/slice-route-$(VARIANT).sha -- \
 		$(call ORFS,viu_slice) do-finish do-gds
 
+# Timing ECO on a routed level
+# The ECO reads the level's 6_final.odb and writes the fill stage of its own
+# variant, VARIANT_eco, which ORFS then reports and streams. Sign-off's
+# extraction is used where ECO_PARASITICS names its folder (SS.spef and
+# FF.spef of the same routing). Otherwise the routed nets are estimated from
+# their global-route guides. The synthesized netlist is copied along, because
+# sign-off reads it from the variant's folder.
+ECO_PARASITICS ?=
+ECO_RESULTS = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)_eco
+
+define ECO_STEPS
+	mkdir -p $(call ECO_RESULTS,$(1))
+	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_1_fill.sdc
+	cp $(call RESULTS,$(1))/1_2_yosys.v $(call ECO_RESULTS,$(1))/1_2_yosys.v
+	$(call ORFS,$(1),$(VARIANT)_eco) ECO_DB=$(CURDIR)/$(call RESULTS,$(1))/6_final.odb \
+		ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) \
+		RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(call ORFS,$(1),$(VARIANT)_eco) do-6_report do-gds
+endef
+
+slice-eco: slice-final
+	$(STAGE) slice-eco-$(VARIANT) build/stamps/slice-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(ECO_PARASITICS) -- \
+		$(MAKE) --no-print-directory slice-eco-steps
+
+slice-eco-steps:
+	$(call ECO_STEPS,viu_slice)
+
 # Slice abstract: one timing view per corner, each in a session of its own,
 # because a session with several corners gives the fast view the slow
 # clock-to-output. SLICE_FROM=place takes it from the placed slice for
-# trial runs of the cluster; a sign-off build takes it from the routed one.
+# trial runs of the cluster; a sign-off build takes it from the routed one,
+# and SLICE_FROM=eco from the slice's ECO variant. The cluster's flow reads
+# the views of SLICE_VARIANT.
 SLICE_FROM ?= final
 SLICE_STEM_place := 3_place
 SLICE_STEM_final := 6_final
+SLICE_STEM_eco := 6_final
+export SLICE_VARIANT = $(if $(filter eco,$(SLICE_FROM)),$(VARIANT)_eco,$(VARIANT))
 
 slice-abstract: slice-$(SLICE_FROM)
 	$(STAGE) slice-abstract-$(SLICE_FROM)-$(VARIANT) build/stamps/slice-$(SLICE_FROM)-$(VARIANT).sha flow/scripts/slice_abstract.sh -- \
-		bash flow/scripts/slice_abstract.sh $(VARIANT) $(SLICE_STEM_$(SLICE_FROM))
+		bash flow/scripts/slice_abstract.sh $(SLICE_VARIANT) $(SLICE_STEM_$(SLICE_FROM))
 
 # Cluster stages
 CLUSTER_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,cluster_pins.tcl post_floorplan.tcl scan_replace.tcl outline_report.tcl cluster_macros.tcl cluster_regions.tcl cluster_pdn.tcl)
@@ -114,6 +145,13 @@ cluster-route: cluster-cts
 cluster-final: cluster-route
 	$(STAGE) cluster-final-$(VARIANT) build/stamps/cluster-route-$(VARIANT).sha -- \
 		$(call ORFS,viu_cluster) do-finish do-gds
+
+cluster-eco: cluster-final
+	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(ECO_PARASITICS) -- \
+		$(MAKE) --no-print-directory cluster-eco-steps
+
+cluster-eco-steps:
+	$(call ECO_STEPS,viu_cluster)
 
 # Placement checks for continuous integration
 # The slice is placed; the cluster is judged on its synthesized netlist.
@@ -157,8 +195,8 @@ floorplan-targets:
 # if any of them did.
 signoff: cluster-final
 	status=0; \
-	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_slice-$(VARIANT) || status=1; \
-	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) --out build/signoff/viu_cluster-$(VARIANT) || status=1; \
+	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) --out build/signoff/viu_slice-$(SLICE_VARIANT) || status=1; \
+	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory floorplan-targets || status=1; \

@@ -10,8 +10,11 @@ name = "viu_cluster-$variant"
 # every tool gets four times its usual time.
 patience = 4
 
+# slice_variant names the slice results that the cluster was built with
+# (base_eco when the cluster took the slice's ECO views, SLICE_FROM=eco).
 [vars]
 variant = "base"
+slice_variant = "base"
 
 [files]
 synth = "build/flow/viu_cluster/results/asap7/viu_cluster/$variant/1_2_yosys.v"
@@ -24,9 +27,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "viu_slice"
-lef = "build/flow/viu_slice/results/asap7/viu_slice/$variant/viu_slice.lef"
-gds = "build/flow/viu_slice/results/asap7/viu_slice/$variant/6_final.gds"
-lib = { slow = "build/flow/viu_slice/results/asap7/viu_slice/$variant/viu_slice_slow.lib", typical = "build/flow/viu_slice/results/asap7/viu_slice/$variant/viu_slice_typical.lib", fast = "build/flow/viu_slice/results/asap7/viu_slice/$variant/viu_slice_fast.lib" }
+lef = "build/flow/viu_slice/results/asap7/viu_slice/$slice_variant/viu_slice.lef"
+gds = "build/flow/viu_slice/results/asap7/viu_slice/$slice_variant/6_final.gds"
+lib = { slow = "build/flow/viu_slice/results/asap7/viu_slice/$slice_variant/viu_slice_slow.lib", typical = "build/flow/viu_slice/results/asap7/viu_slice/$slice_variant/viu_slice_typical.lib", fast = "build/flow/viu_slice/results/asap7/viu_slice/$slice_variant/viu_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -37,7 +37,8 @@ export SDC_FILE = $(CLUSTER_FLOW_DIR)/flow.sdc
 export VIU_SDC = $(CLUSTER_FLOW_DIR)/flow.sdc
 
 # Slice abstract, one timing view per corner
-# SLICE_WORK names the slice's flow folder and SLICE_VARIANT its outline.
+# SLICE_WORK names the slice's flow folder and SLICE_VARIANT its variant,
+# which the project Makefile sets (NAME_eco for the slice's ECO result).
 SLICE_WORK ?= $(PROJECT_DIR)/build/flow/viu_slice
 SLICE_VARIANT ?= $(FLOW_VARIANT)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/viu_slice/$(SLICE_VARIANT)
@@ -85,8 +86,10 @@ CLUSTER_DIE_base = 0 0 407.700 250.56
 CLUSTER_CORE_base = 0.432 0.54 407.214 250.02
 CLUSTER_DIE_narrow = 0 0 379.161 250.56
 CLUSTER_CORE_narrow = 0.432 0.54 378.648 250.02
-export DIE_AREA = $(CLUSTER_DIE_$(FLOW_VARIANT))
-export CORE_AREA = $(CLUSTER_CORE_$(FLOW_VARIANT))
+# An ECO variant (NAME_eco) keeps the outline of the variant it came from.
+CLUSTER_OUTLINE = $(patsubst %_eco,%,$(FLOW_VARIANT))
+export DIE_AREA = $(CLUSTER_DIE_$(CLUSTER_OUTLINE))
+export CORE_AREA = $(CLUSTER_CORE_$(CLUSTER_OUTLINE))
 
 # Floorplan
 # The row halo of half a channel leaves the channels without rows.

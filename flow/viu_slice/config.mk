@@ -78,8 +78,10 @@ SLICE_DIE_base = 0 0 94.608 89.10
 SLICE_CORE_base = 0.54 0.54 94.014 88.56
 SLICE_DIE_narrow = 0 0 87.984 89.10
 SLICE_CORE_narrow = 0.54 0.54 87.426 88.56
-export DIE_AREA = $(SLICE_DIE_$(FLOW_VARIANT))
-export CORE_AREA = $(SLICE_CORE_$(FLOW_VARIANT))
+# An ECO variant (NAME_eco) keeps the outline of the variant it came from.
+SLICE_OUTLINE = $(patsubst %_eco,%,$(FLOW_VARIANT))
+export DIE_AREA = $(SLICE_DIE_$(SLICE_OUTLINE))
+export CORE_AREA = $(SLICE_CORE_$(SLICE_OUTLINE))
 
 # Floorplan
 export FOOTPRINT_TCL = $(VIU_FLOW_SCRIPTS)/slice_pins.tcl

@@ -1,0 +1,221 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc report_slacks {label} {
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+  }
+  puts [format "eco: %s setup endpoints under 0: %d, hold endpoints under 0: %d" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# Net signatures, pins and their cells' place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Read libraries, database and constraints
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Load the parasitics
+# The sign-off extraction is read for each corner where it is given. Without
+# it the routed nets are estimated from their global-route guides.
+if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+  set spef_names {slow SS typical TT fast FF}
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+    if {![file exists $spef]} {
+      error "eco: $spef is missing"
+    }
+    log_cmd read_spef -corner $corner $spef
+  }
+} else {
+  puts "eco: ECO_PARASITICS unset, estimating from the global-route guides"
+  log_cmd estimate_parasitics -global_routing
+}
+
+# Port budgets count from the routed clock arrival
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(VIU_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+report_slacks before
+
+# Take out fill
+# New buffers need the room, and fill is placed again after routing.
+log_cmd remove_fillers
+
+# Record cells and nets
+set old_masters [dict create]
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  dict set old_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set old_nets [$net getName] [net_pins $net]
+}
+set old_area [rsz::design_area]
+
+# Repair setup and hold
+# Buffer removal, cloning and pin swaps are left out because they would
+# rewire nets beyond the repaired paths. The margins are in ps.
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
+log_cmd global_route -start_incremental
+log_cmd repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# Legalize only new and resized cells
+# The unchanged cells are LOCKED around detailed_placement and PLACED again
+# after it, so the legalizer moves nothing that is routed already.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+log_cmd check_placement -verbose
+
+# Count added and resized cells
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_masters $name]} {
+    incr added
+  } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $old_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $old_masters] + $added - [llength [$block getInsts]]}]
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, area %+.2f um2" \
+  $added $resized $moved $removed [expr {([rsz::design_area] - $old_area) * 1e12}]]
+
+# Destroy the wires of every net whose pins changed
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+    lappend changed_nets $net
+  }
+}
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed_nets] nets to route again"
+
+# Route the changed nets
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Route again after a pin without access
+# The router can stop with DRT-1231 on a pin of a net that was not touched.
+# That net's wires are destroyed as well, and the router is run again. Pins
+# that stopped an earlier run can be given in ECO_REROUTE_PINS (INST/PIN) to
+# save that run.
+proc unroute_pin_net {block pin_name} {
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "eco: pin $pin_name has no net"
+  }
+  puts "eco: routing [$net getName] again for pin $pin_name"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
+  foreach pin_name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
+    unroute_pin_net $block $pin_name
+  }
+}
+
+set route_start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "eco: detailed_route failed: $message"
+  }
+  unroute_pin_net $block $pin_name
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s, $violations violations"
+
+# Fill and connect supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+log_cmd global_connect
+log_cmd check_placement
+
+# Judge the routed result
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
+log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
+report_slacks after
+
+if {$violations > 0} {
+  log_cmd write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  error "eco: detailed routing left $violations violations"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Write the new variant's fill stage
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
