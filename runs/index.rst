@@ -155,6 +155,51 @@ blank until a run reaches the stage that measures them.
      - 0
      -
      -
+   * - 2026-12-20-slice-route-3
+     - viu_slice
+     - detailed routing, fill, GDS and whole sign-off run in the 94.608 um outline
+     - -6.7
+     - -14.9
+     - -3.0 (shift, FF)
+     - 0
+     - 0
+     - 26,198 cells, 51.5% of the core
+   * - 2026-12-20-slice-eco
+     - viu_slice
+     - timing ECO on a copy of route 3, sign-off's slack check
+     - +14.7
+     - 0
+     - +12.2 (shift, FF)
+     -
+     - 0
+     - 261 hold buffers, 3 cells resized
+   * - 2026-12-20-slice-route-4
+     - viu_slice
+     - detailed routing, fill, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells, 51.9% of the core
+   * - 2026-12-20-cluster-clock-study
+     - viu_cluster
+     - clock tree with matched arms on a copy of the placed cluster, not adopted
+     - -0.4
+     - -0.4
+     - +9.4
+     -
+     -
+     - 5,809 hold buffers
+   * - 2026-12-20-cluster-route-3
+     - viu_cluster
+     - detailed routing, fill, GDS, whole sign-off run
+     - -80.8
+     - -4,199
+     - -16.3 (FF)
+     - 0
+     - 0
+     - 48,697 cells
 
 RTL freeze
 ----------
@@ -173,3 +218,4 @@ Records
 - `Testbench and mutants on the first complete RTL <2026-12-20-function.rst>`_
 - `Slice clock tree and routing <2026-12-20-slice-route.rst>`_
 - `Cluster spine height, clock tree and routing <2026-12-20-cluster-route.rst>`_
+- `Wider slice outline, slice sign-off and cluster routing <2026-12-20-wide-outline.rst>`_

@@ -12,56 +12,59 @@ vector registers in four 64x64 register-file macros, a bypass network, four
 six-entry load queue. The target is ASAP7 at 900 MHz (1.111 ns at the SS
 corner), first in the base outline and then in an outline 7% narrower.
 
-<img src="runs/images/viu_slice_route.png" width="420" alt="viu_slice after routing: four register-file macros along the outer edge, logic towards the port edge">
+<img src="runs/images/viu_cluster_route.png" width="560" alt="viu_cluster after routing: eight slices in two rows of four, the spine between them, the east port strip at the right">
 
-*viu_slice after detailed routing (run `2026-12-20-slice-route-2`, flow of commit `e46ae83`).*
+*viu_cluster after detailed routing, 407.7 x 250.56 um (run `2026-12-20-cluster-route-3`).*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The slice of
-the base revision is routed, with a GDS and a whole `signoff run` in both
-modes. The cluster of the base revision is placed and clock-tree built in a
-taller outline (383.5 x 250.56 um) and routes globally without overflow;
-its detailed routing, GDS and whole `signoff run` are not done yet. The
-narrow revision has not been started. Every miss stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. The RTL is frozen (see below).
 
-Figures below come from commit `0a7b936` (RTL and testbench) and, for the
-layout, from the flow of commit `c02a6b3` (slice hooks of `e46ae83`),
-unless the table names another run. The flow of later commits turns Yosys's FSM pass off
-(`SYNTH_ARGS = -noabc -nofsm`), and no database of this README was built
-with that setting yet.
+- `viu_slice`, base revision: **SIGNOFF PASS**. The whole `signoff run`
+  with `--record` (both modes, every check) passed on the slice routed in
+  the 94.608 x 89.10 um outline, and wrote `runs/signoff.csv`.
+- `viu_cluster`, base revision: routed to GDS and judged by a whole
+  `signoff run`, which fails. The misses are setup (-80.8 ps at SS), hold
+  (-13.8 to -16.3 ps), slew on 26 pins, static IR drop (4.53% against
+  2.25%) and a cluster placed with the placed slice's abstract. Each stands
+  in `signoff/pending` with its figure and cause.
+- The narrow revision has not been started.
+
+Figures come from commit `0a7b936` (RTL and testbench), from the slice flow
+of commit `ffbe9c7`, and from the cluster flow of commit `711df9a`,
+unless the table names another run. Before the cluster's final report, its
+clock nets were renamed apart from their buffers by a one-off script on the
+routed database (the clock hooks of `a3904f1` now name them so) and the
+final-report hook of `a3904f1` was added. The whole cluster run judged a GDS
+without the slices' layout, and its DRC and LVS were run again on the GDS
+merged as commit `7774274` does.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +8.4 ps at SS; func hold +8.1 ps at FF; sign-off's own extraction | `signoff run`, slice `base` |
-| core clock, cluster | 1.111 ns | +1.7 ps setup and +11.9 ps hold at global route (flow estimate); not yet timed by sign-off | `2026-12-20-cluster-route-2` |
-| scan shift clock, slice | 10 ns | setup +7.6 ns; hold misses by 0.5 ps at FF on one input path | `signoff run`, slice `base` |
-| port registers within 5% of the mean clock arrival | 55.6 ps | slice 24.8 ps (sign-off); cluster groups within 41 ps at SS (flow estimate after the tree) | `signoff run`, slice `base`; `2026-12-20-cluster-cts` |
+| core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +17.2 ps at SS; hold +11.1 ps at FF in both modes | `signoff run`, slice `base` |
+| core clock, cluster | 1.111 ns | setup -80.8 ps at SS (194 endpoints); hold -13.8 ps (SS) to -16.3 ps (FF) | `signoff run`, cluster `base` |
+| scan shift clock | 10 ns | slice +7.6 ns setup; cluster +756 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock | `signoff run`, both levels |
+| port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 16.8 ps | `signoff run`, both levels |
 | int8 multiply-accumulates a cycle | at least 60 | 64.0 | bench `+test=workload` |
 | operations a cycle | at least 1.9 | 2.0 | bench `+test=workload` |
 | dot-product latency | at most 7 cycles | 6 | bench `+test=workload` |
 | dependent accumulates back to back | every cycle | 623 bundles in 623 cycles | bench `+test=workload` |
-| slice utilization, narrow outline | 56% | 59.4% of the narrow core from the routed base slice (55.2% of the base core) | `scripts/floorplan_targets.sh` on slice `base` |
-| channels between slices | at most 10 um | 4.032 um, six equal channels | `scripts/floorplan_targets.sh` on the cluster clock-tree database |
-| SLVT share of cells | at most 28% per level | slice 0.3% (83 cells), cluster 0.3% (160 cells) | `scripts/floorplan_targets.sh` |
-| slice cells | 52,000 | 22,325 logic cells | `signoff run`, slice `base` |
-| static IR drop, slice | 0.75% | 0.72% (5.05 mV), fed at its M6 pins | `signoff run`, slice `base` |
-| static IR drop, cluster | 2.25% | not run | |
-| slice power (TT, workload) | none | 35.4 mW, of which about 28 mW in the four register files | `signoff run`, slice `base` |
-| line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 99.8% | `make test` |
+| slice utilization, narrow outline | 56% | 55.8% of the narrow core from the routed base slice (51.9% of the base core) | `scripts/floorplan_targets.sh` |
+| channels between slices | at most 10 um | 4.032 um, six equal channels | `scripts/floorplan_targets.sh` |
+| SLVT share of cells | at most 28% per level | slice 0.3% (79 cells), cluster 0.3% (154 cells) | `scripts/floorplan_targets.sh` |
+| slice cells | 52,000 | 22,215 logic cells, 26,651 placed | `signoff run`, slice `base` |
+| cluster cells | 34,000 | 31,590 logic cells, 48,697 placed | `signoff run`, cluster `base` |
+| static IR drop, slice | 0.75% | 0.72% (5.06 mV), fed at its M6 pins | `signoff run`, slice `base` |
+| static IR drop, cluster | 2.25% | 4.53% on VSS, 2.96% on VDD, fed from the bumps | `signoff run`, cluster `base` |
+| power (TT, workload) | none | slice 35.3 mW, cluster 291 mW, most of it in the register files | `signoff run`, both levels |
+| line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains pass on the routed slice; 36 cluster chains pass on the placed trial netlist | `scripts/scan_shift.sh` |
-| mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75% in control | `signoff run`, slice `base` |
+| scan shift through every chain | every chain | 4 slice chains and 36 cluster chains pass on the routed netlists | `scripts/scan_shift.sh` |
+| flat timing of the cluster | no miss | setup -80.8 ps at SS, hold -13.8 to -16.3 ps, both modes, as sign-off's cluster run | `scripts/flat_timing.sh` |
+| mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
-The slice run `base` is the whole `signoff run` of the routed slice (both
-modes, every check). Its misses are the scan-enable slew (24 pins up to
-338 ps at SS against 320 ps), one shift-mode hold miss of 0.5 ps, and ten
-registers that Yosys's FSM pass re-encoded (the `rtl` check). DRC, LVS as
-far as the kit allows, IR drop, power, gate-level simulation, equivalence,
-crossings and clocks pass. The run read an earlier `signoff/pending`, so
-its verdict also lists rows that no longer fail; the committed file holds
-only the misses. See `runs/2026-12-20-slice-route.rst`.
+The slice and cluster runs are `2026-12-20-slice-route-4` and
+`2026-12-20-cluster-route-3`; see `runs/2026-12-20-wide-outline.rst`.
 
 Figures that pass through the register-file macros (their paths, power and
 IR drop) rest on the macros' typical-only views with a 10% derate, and the
@@ -71,8 +74,12 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `32111cf` with an empty HOME passed
-in 47 minutes, on a machine also running the flows of both levels.
+CI (`.ci/run`) on a clean clone of commit `d40a392` with an empty HOME:
+see the last line of this section, written when that run ended.
+
+`make signoff` has not yet been run from a clean checkout. The timing ECO
+stage (`make slice-eco`, `make cluster-eco`) has been run only on a copy of
+an earlier slice routing, not on the cluster.
 
 Open items, each with its figure, are in `signoff/pending`. The run records
 are in `runs/`.
@@ -97,6 +104,7 @@ Other targets:
 | `make slice-abstract` | the slice's LEF and one Liberty view per corner |
 | `make ci-flow` | slice placement, cluster synthesis, `signoff run --early` on both levels and the floorplan check |
 | `make slice-final`, `make cluster-final` | each level through clock tree, routing, fill and GDS |
+| `make slice-eco`, `make cluster-eco` | a timing ECO on the routed database, into the variant `VARIANT_eco` (`ECO_PARASITICS` names a folder of sign-off's SS and FF extraction); `SLICE_FROM=eco` builds the cluster with the slice's ECO result |
 | `make signoff` | every level to GDS, the full `signoff run` of both levels, and the project's own checks (hours) |
 | `make scan-shift` | the scan shift simulation through every chain of both levels, and its known-bad case |
 | `make flat-timing` | flat timing of the cluster with both levels' netlists and parasitics, every mode and corner, and its known-bad case |
