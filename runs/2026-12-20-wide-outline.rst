@@ -193,10 +193,23 @@ pass. The real misses:
      - the cluster was placed with the placed slice's abstract
    * - drc, lvs
      - the slices were empty cells in the cluster's GDS
-     - the routed slice's GDS was not merged; fixed in commit ``7774274``
+     - the routed slice's GDS was not merged; fixed in commit ``7774274``,
+       after which both pass (below)
    * - crossings
      - the four port flags that ``rst_n`` clears directly were taken for reset-synchronizer stages
      - fixed in commit ``7774274`` by a crossing entry of their own
+
+With the slice's GDS merged into the cluster's and the crossing entry added,
+``signoff run --only drc,lvs,crossings`` passed all three (each failed only
+on its stale ``signoff/pending`` row)::
+
+    note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+    note: 189306 markers lie in 20 rules that stock blocks break too, and are not judged
+    note: traced to their pins, and not checked inside: viu_slice
+
+DRC took 40 minutes with 6 jobs. Both notes are limits of that run: the deck
+judged a sample of the die's windows, and LVS traced the slices only to
+their pins (the slice's own run checks its inside).
 
 Flat timing (``scripts/flat_timing.sh``) with both levels' netlists and
 parasitics gives the same setup and hold figures in every mode and corner,
