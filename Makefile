@@ -94,7 +94,7 @@ define ECO_STEPS
 endef
 
 slice-eco: slice-final
-	$(STAGE) slice-eco-$(VARIANT) build/stamps/slice-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(ECO_PARASITICS) -- \
+	$(STAGE) slice-eco-$(VARIANT) build/stamps/slice-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(ECO_PARASITICS) -- \
 		$(MAKE) --no-print-directory slice-eco-steps
 
 slice-eco-steps:
@@ -146,9 +146,21 @@ cluster-final: cluster-route
 	$(STAGE) cluster-final-$(VARIANT) build/stamps/cluster-route-$(VARIANT).sha -- \
 		$(call ORFS,viu_cluster) do-finish do-gds
 
-cluster-eco: cluster-final
-	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(ECO_PARASITICS) -- \
-		$(MAKE) --no-print-directory cluster-eco-steps
+# Sign-off's extraction of the routed cluster, for its ECO
+# The ECO balances the clock and repairs timing on these parasitics, and its
+# result is the cluster that is signed off (CLUSTER_VARIANT).
+CLUSTER_PARASITICS = build/signoff/viu_cluster-$(VARIANT)-routed
+CLUSTER_VARIANT ?= $(VARIANT)_eco
+export CLUSTER_VARIANT
+
+cluster-parasitics: cluster-final
+	$(STAGE) cluster-parasitics-$(VARIANT) build/stamps/cluster-final-$(VARIANT).sha -- \
+		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) --only parasitics -D variant=$(VARIANT) \
+		-D slice_variant=$(SLICE_VARIANT) --out $(CLUSTER_PARASITICS)
+
+cluster-eco: cluster-parasitics
+	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-parasitics-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl -- \
+		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics cluster-eco-steps
 
 cluster-eco-steps:
 	$(call ECO_STEPS,viu_cluster)
@@ -191,16 +203,17 @@ floorplan-targets:
 	scripts/floorplan_targets_case.sh
 
 # Full rebuild and sign-off of every level
-# The two levels' sign-off runs go side by side, each with SIGNOFF_CORES
-# threads, and the project's own checks run after them. Every command runs
+# The cluster is signed off after its ECO. The two levels' sign-off runs go
+# side by side, each with SIGNOFF_CORES threads, and the project's own checks
+# run after them. Every command runs
 # even when another fails, the target fails if any of them did, and each
 # log is kept in build/signoff/logs.
-signoff: cluster-final
+signoff: cluster-eco
 	mkdir -p build/signoff/logs
 	status=0; \
 	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
 		>build/signoff/logs/viu_slice.log 2>&1 & slice=$$!; \
-	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(VARIANT) \
+	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
 		>build/signoff/logs/viu_cluster.log 2>&1 & cluster=$$!; \
 	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
 	wait $$cluster || status=1; tail -n 3 build/signoff/logs/viu_cluster.log; \

@@ -2,13 +2,15 @@
 # Flat timing of the cluster
 #
 # Usage: scripts/flat_timing.sh [MODE...], default func and shift.
-# VARIANT (base) picks the routed results of both levels. FLAT_TIMING_CORNERS
+# VARIANT (base) picks the routed results of both levels, and CLUSTER_VARIANT
+# the cluster's where it differs (base_eco after the ECO). FLAT_TIMING_CORNERS
 # and the FLAT_TIMING_* file variables below override the defaults.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${VARIANT:-base}
-cluster_results=build/flow/viu_cluster/results/asap7/viu_cluster/$variant
+cluster_variant=${CLUSTER_VARIANT:-$variant}
+cluster_results=build/flow/viu_cluster/results/asap7/viu_cluster/$cluster_variant
 slice_results=build/flow/viu_slice/results/asap7/viu_slice/$variant
 export FLAT_TIMING_CLUSTER_NETLIST=${FLAT_TIMING_CLUSTER_NETLIST:-$cluster_results/6_final.v}
 export FLAT_TIMING_SLICE_NETLIST=${FLAT_TIMING_SLICE_NETLIST:-$slice_results/6_final.v}
@@ -17,7 +19,7 @@ export FLAT_TIMING_SLICE_SPEF=${FLAT_TIMING_SLICE_SPEF:-$slice_results/6_final.s
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 modes=${*:-func shift}
 corners=${FLAT_TIMING_CORNERS:-slow typical fast}
-out_dir=${FLAT_TIMING_OUT:-build/flat_timing/$variant}
+out_dir=${FLAT_TIMING_OUT:-build/flat_timing/$cluster_variant}
 mkdir -p "$out_dir"
 
 # Run one session per mode and corner

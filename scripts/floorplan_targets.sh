@@ -2,7 +2,8 @@
 # Floorplan, threshold and clock targets of both levels
 #
 # Usage: scripts/floorplan_targets.sh
-# VARIANT (base) picks the routed results. TARGETS_SLICE_DB, TARGETS_CLUSTER_DB,
+# VARIANT (base) picks the routed results, and CLUSTER_VARIANT the cluster's
+# where it differs. TARGETS_SLICE_DB, TARGETS_CLUSTER_DB,
 # TARGETS_SLICE_SPEF, TARGETS_CLUSTER_SPEF (empty: estimate from placement),
 # TARGETS_SLICE_VIEWS (the folder of the slice Liberty views),
 # TARGETS_LEVELS and TARGETS_CORNERS override the defaults.
@@ -11,7 +12,8 @@ cd "$(dirname "$0")/.."
 
 variant=${VARIANT:-base}
 slice_results=build/flow/viu_slice/results/asap7/viu_slice/$variant
-cluster_results=build/flow/viu_cluster/results/asap7/viu_cluster/$variant
+cluster_variant=${CLUSTER_VARIANT:-$variant}
+cluster_results=build/flow/viu_cluster/results/asap7/viu_cluster/$cluster_variant
 slice_db=${TARGETS_SLICE_DB-$slice_results/6_final.odb}
 cluster_db=${TARGETS_CLUSTER_DB-$cluster_results/6_final.odb}
 slice_views=${TARGETS_SLICE_VIEWS:-$slice_results}
@@ -20,7 +22,7 @@ cluster_spef=${TARGETS_CLUSTER_SPEF-$cluster_results/6_final.spef}
 levels=${TARGETS_LEVELS:-viu_slice viu_cluster}
 corners=${TARGETS_CORNERS:-slow typical fast}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-out_dir=${TARGETS_OUT:-build/floorplan_targets/$variant}
+out_dir=${TARGETS_OUT:-build/floorplan_targets/$cluster_variant}
 mkdir -p "$out_dir"
 
 # Run one session per level and corner

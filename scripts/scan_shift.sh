@@ -4,7 +4,8 @@
 # Usage: scripts/scan_shift.sh [--out DIR] [--log FILE] [--slice-log FILE]
 #            viu_slice|viu_cluster [NETLIST [SLICE_NETLIST]]
 # Netlists are Verilog files or OpenROAD databases, by default the 6_final.v
-# of VARIANT (default base). The cluster needs the slice netlist too, because
+# of VARIANT (default base), or of CLUSTER_VARIANT for the cluster where it
+# differs. The cluster needs the slice netlist too, because
 # it places viu_slice as a block. Without --log the stitch log is looked up
 # beside an ORFS results folder.
 set -uo pipefail
@@ -35,7 +36,11 @@ done
 level=${1:-}
 variant=${VARIANT:-base}
 results() {
-    echo "build/flow/$1/results/asap7/$1/$variant"
+    if [[ $1 == viu_cluster ]]; then
+        echo "build/flow/$1/results/asap7/$1/${CLUSTER_VARIANT:-$variant}"
+    else
+        echo "build/flow/$1/results/asap7/$1/$variant"
+    fi
 }
 case $level in
     viu_slice)
@@ -58,6 +63,8 @@ stitch_log() {
     folder=$(dirname "$1")
     [[ $folder == */results/* ]] || return 0
     folder=${folder/\/results\//\/logs\/}
+    # Take an ECO variant's log from the variant that it repaired
+    [[ -f $folder/3_3_place_gp.log ]] || folder=${folder%_eco}
     [[ -f $folder/3_3_place_gp.log ]] && echo "$folder/3_3_place_gp.log"
 }
 level_log=${level_log:-$(stitch_log "$netlist")}

@@ -88,6 +88,15 @@ set old_area [rsz::design_area]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
 log_cmd global_route -start_incremental
+
+# Balance the clock on the routed parasitics
+# Only the cluster has a spine trunk. Its chains of delay buffers were set
+# on placement estimates, and the routed tree misses them by up to 30 ps.
+if {![env_var_exists_and_non_empty ECO_CLOCK_BALANCE] || $::env(ECO_CLOCK_BALANCE)} {
+  source $::env(VIU_FLOW_SCRIPTS)/eco_clock.tcl
+  report_slacks balanced
+}
+
 log_cmd repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_buffering -verbose
 
