@@ -214,13 +214,11 @@ log_cmd filler_placement $::env(FILL_CELLS)
 log_cmd global_connect
 log_cmd check_placement
 
-# Judge the routed result
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
-log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
-report_slacks after
-
+# Write the new variant's fill stage
+# The database is written ahead of the extraction, because extract_parasitics
+# drops the router's patch shapes. Written after it, the ECO's first result
+# lost every patch, and sign-off's routing check found 44,705 faults, most of
+# them minimum area and corner spacing.
 if {$violations > 0} {
   log_cmd write_db $::env(RESULTS_DIR)/6_eco-failed.odb
   error "eco: detailed routing left $violations violations"
@@ -228,7 +226,12 @@ if {$violations > 0} {
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-
-# Write the new variant's fill stage
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Judge the routed result
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
+log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
+report_slacks after
