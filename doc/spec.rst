@@ -891,6 +891,20 @@ routed slew of 118 ps, each gate's first delay buffer took 80 ps instead of
 20, and the routed arrivals of the gated units spread by about 100 ps against
 the tree's estimate.
 
+The delay chains are set when the tree is built, on placement estimates with
+every clock wire taken on M5. The routed tree misses them, because the router
+puts parts of the trunk's star net on lower layers with many vias. In the clean
+build (run 2026-12-20-clean-build) the column 3 and east arms came out about
+21 ps late and the column 0 and 1 taps up to 13 ps early, so the slice clock
+pins spread by 31 ps and the gated units by 42 ps at SS. The timing ECO of the
+routed cluster therefore balances the tree again before it repairs timing. It
+reads sign-off's extraction, moves every slice pin and every unit toward the
+mean of its kind by adding or removing whole delay buffers (about 18 ps each),
+first in a tap's shared spine chain and then in each unit's own chain, and
+then sizes the last buffer of each chain. Only the changed clock nets are
+routed again. After the ECO (run 2026-12-20-cluster-eco-2) the slice pins
+spread by 6 ps and the units by 21 ps.
+
 The arrangement follows from the window at the port registers, which is
 derived in `Clock arrival at port registers`_.
 

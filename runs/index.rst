@@ -236,6 +236,33 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      - 49,529 cells
+   * - 2026-12-20-cluster-eco-1
+     - viu_cluster
+     - timing ECO with clock balance on the clean build, routed clean; database written without the router's patches, routing check failed, stopped
+     - +10.6
+     - 0
+     - +8.5 (FF)
+     -
+     - 44,705 in sign-off's routing check
+     - 343 cells added, 12 removed
+   * - 2026-12-20-cluster-eco-2
+     - viu_cluster
+     - the same ECO, database written before extraction; ``make signoff``, both levels' sign-off side by side: slice SIGNOFF PASS, cluster FAIL on ``levels`` and ``record`` only
+     - +10.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 49,860 cells
+   * - 2026-12-20-cluster-eco-3
+     - viu_cluster
+     - whole sign-off run of the ECO's result again, with the slice's run in place: SIGNOFF PASS
+     - +10.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 49,860 cells
 
 RTL freeze
 ----------
@@ -256,3 +283,4 @@ Records
 - `Cluster spine height, clock tree and routing <2026-12-20-cluster-route.rst>`_
 - `Wider slice outline, slice sign-off and cluster routing <2026-12-20-wide-outline.rst>`_
 - `Clock-gate drivers, cluster power grid and the clean-checkout build <2026-12-20-clean-build.rst>`_
+- `Cluster clock balance and timing ECO on the routed database <2026-12-20-cluster-eco.rst>`_

@@ -12,61 +12,68 @@ vector registers in four 64x64 register-file macros, a bypass network, four
 six-entry load queue. The target is ASAP7 at 900 MHz (1.111 ns at the SS
 corner), first in the base outline and then in an outline 7% narrower.
 
-<img src="runs/images/viu_cluster_route.png" width="560" alt="viu_cluster after routing: eight slices in two rows of four, the spine between them, the east port strip at the right">
+<img src="runs/images/viu_cluster_route.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
 
-*viu_cluster after detailed routing, 407.7 x 250.56 um (run `2026-12-20-clean-build`, the flow's final routing picture).*
+*viu_cluster after detailed routing and its timing ECO, 407.7 x 250.56 um (run `2026-12-20-cluster-eco-2`, the flow's final routing picture).*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below).
+The base revision is **signed off at both levels**. The RTL is frozen (see
+below).
 
-- `viu_slice`, base revision: **SIGNOFF PASS**, again in the clean-checkout
-  build below, whose routed slice is byte-identical to that of run
-  `2026-12-20-slice-route-4`.
-- `viu_cluster`, base revision: routed to GDS and judged by the whole
-  `signoff run` of a clean-checkout `make signoff` (run
-  `2026-12-20-clean-build`, commit `aaf671f`). It misses setup (-70.5 ps at
-  SS, 79 endpoints) and hold (-6.6 to -8.9 ps). IR drop (1.33%), slew,
-  DRC, LVS and the macros check now pass; that run still listed them in
-  `signoff/pending`, so its verdict reads FAIL on those three rows, which
-  commit `53192ae` removes. Each open item stands in `signoff/pending` with
-  its figure and cause.
+- `viu_slice`, base revision: **SIGNOFF PASS** (run
+  `2026-12-20-cluster-eco-2`, which signed off the slice again before the
+  cluster; its routed slice is byte-identical to that of run
+  `2026-12-20-slice-route-4`).
+- `viu_cluster`, base revision: **SIGNOFF PASS** (run
+  `2026-12-20-cluster-eco-3`, commit `af76e87`), after a timing ECO on the
+  routed database that balances the clock tree on sign-off's extraction and
+  then repairs setup and hold.
 - The narrow revision has not been started.
 
-`make signoff` was run once from a clean checkout: a fresh clone built the
-slice at commit `cbbe24c`, was brought to commit `aaf671f` (no slice input
-changed, so the stage keys kept the slice), and ran `make signoff
-NUM_CORES=8 SIGNOFF_CORES=6`. It rebuilt the cluster from synthesis to GDS,
-ran the whole `signoff run` of both levels and the project's own checks,
-and exited with a failure because the cluster is not signed off. Its
-figures are those in the table, unless a row names another run.
+The cluster was built by `make signoff NUM_CORES=8 SIGNOFF_CORES=6` in a
+clean clone: synthesis to GDS at commit `aaf671f` (run
+`2026-12-20-clean-build`), then the ECO stage and both levels' sign-off at
+commit `4a73fc4` (run `2026-12-20-cluster-eco-2`). In that run the two
+levels' sign-off ran side by side. The slice's run emptied its report as
+the cluster's started, so the cluster's `levels` check found no run of the
+slice and failed, and its power check counted the slices by Liberty alone
+(9.3 mW). Its `record` check failed too, on one figure missing from
+`runs/signoff.csv`. Commit
+`af76e87` runs the slice first. The cluster's whole `signoff run` was then
+repeated outside make, with the same arguments and the slice's report in
+place (run `2026-12-20-cluster-eco-3`). The project's own checks were run
+outside make on the same results, at commit `4a73fc4`, because
+`make signoff` was stopped when it reached them.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +17.2 ps at SS; hold +11.1 ps at FF in both modes | `signoff run`, slice `base` |
-| core clock, cluster | 1.111 ns | setup -70.5 ps at SS (79 endpoints, TNS -1.36 ns); hold -6.6 ps (SS) to -8.9 ps (FF) | `signoff run`, cluster `base` |
-| scan shift clock | 10 ns | slice +7.6 ns setup; cluster +829 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock | `signoff run`, both levels |
-| port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 38.1 ps | `signoff run`, both levels |
+| core clock, cluster | 1.111 ns | setup +10.6 ps at SS; hold +14.8 ps (SS), +10.9 ps (TT), +8.5 ps (FF), both modes | `signoff run`, cluster `base_eco` |
+| scan shift clock | 10 ns | slice +7.6 ns setup; cluster +828 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock | `signoff run`, both levels |
+| port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 27.7 ps | `signoff run`, both levels |
 | int8 multiply-accumulates a cycle | at least 60 | 64.0 | bench `+test=workload` |
 | operations a cycle | at least 1.9 | 2.0 | bench `+test=workload` |
 | dot-product latency | at most 7 cycles | 6 | bench `+test=workload` |
 | dependent accumulates back to back | every cycle | 623 bundles in 623 cycles | bench `+test=workload` |
 | slice utilization, narrow outline | 56% | 55.8% of the narrow core from the routed base slice (51.9% of the base core) | `scripts/floorplan_targets.sh` |
 | channels between slices | at most 10 um | 4.032 um, six equal channels | `scripts/floorplan_targets.sh` |
-| SLVT share of cells | at most 28% per level | slice 0.3% (79 cells), cluster 0.4% (202 cells) | `scripts/floorplan_targets.sh` |
+| SLVT share of cells | at most 28% per level | slice 0.3% (79 cells), cluster 0.5% (253 cells) | `scripts/floorplan_targets.sh` |
 | slice cells | 52,000 | 22,215 logic cells, 26,651 placed | `signoff run`, slice `base` |
-| cluster cells | 34,000 | 31,590 logic cells, 49,529 placed | `signoff run`, cluster `base` |
+| cluster cells | 34,000 | 31,590 logic cells, 49,860 placed | `signoff run`, cluster `base_eco` |
 | static IR drop, slice | 0.75% | 0.72% (5.06 mV), fed at its M6 pins | `signoff run`, slice `base` |
-| static IR drop, cluster | 2.25% | 1.33% on VDD (9.34 mV), 1.07% on VSS (7.49 mV), fed from the bumps | `signoff run`, cluster `base` |
-| power (TT, workload) | none | slice 35.3 mW, cluster 291 mW, most of it in the register files | `signoff run`, both levels |
+| static IR drop, cluster | 2.25% | 1.33% (9.35 mV) at 291.4 mW, fed from the bumps | `signoff run`, cluster `base_eco` |
+| power (TT, workload) | none | slice 35.3 mW, cluster 291.4 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
 | scan shift through every chain | every chain | 4 slice chains and 36 cluster chains pass on the routed netlists | `scripts/scan_shift.sh` |
-| flat timing of the cluster | no miss | setup -70.5 ps at SS, hold -6.6 to -8.8 ps, both modes, as sign-off's cluster run; the slices' flip-flops are clocked 2.4 to 3.7 ps after the spine's on average | `scripts/flat_timing.sh` |
+| flat timing of the cluster | no miss | passes in both modes at every corner: setup +10.8 ps at SS, hold +8.5 ps at FF; the slices' flip-flops are clocked 2.9 ps before to 0.8 ps after the spine's on average | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
-The runs are `2026-12-20-clean-build` (both levels, `make signoff`) and,
-for the slice's flow figures, `2026-12-20-slice-route-4`; see
+The slice's figures are from run `2026-12-20-cluster-eco-2` and, for its
+flow, run `2026-12-20-slice-route-4`; the cluster's from run
+`2026-12-20-cluster-eco-3`, and the own checks' from the results of run
+`2026-12-20-cluster-eco-2`. See `runs/2026-12-20-cluster-eco.rst`,
 `runs/2026-12-20-clean-build.rst` and `runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
 die's 1,066 windows, as sign-off samples them.
@@ -79,15 +86,14 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `53192ae` with an empty HOME
-passed in 30 minutes. Later commits change only documents, records and `signoff/pending`.
+CI (`.ci/run`) on a clean clone of commit `af76e87` with an empty HOME
+passed in 27 minutes. Later commits change only documents, records,
+`runs/signoff.csv` and `signoff/pending`.
 
-The timing ECO stage (`make slice-eco`, `make cluster-eco`) has been run on
-a copy of an earlier slice routing and, as a study, on a trial routing of
-the cluster (see the run record); it has not been run on the clean build.
-
-Open items, each with its figure, are in `signoff/pending`. The run records
-are in `runs/`.
+Open: the narrow revision, which has not been started, and the two items in
+`signoff/pending`, each with its figure (the spine's scan chains are three
+times as long as the slices', and the scalar port registers sit about 90 um
+from their pins). The run records are in `runs/`.
 
 ## Using it
 
@@ -109,8 +115,9 @@ Other targets:
 | `make slice-abstract` | the slice's LEF and one Liberty view per corner |
 | `make ci-flow` | slice placement, cluster synthesis, `signoff run --early` on both levels and the floorplan check |
 | `make slice-final`, `make cluster-final` | each level through clock tree, routing, fill and GDS |
-| `make slice-eco`, `make cluster-eco` | a timing ECO on the routed database, into the variant `VARIANT_eco` (`ECO_PARASITICS` names a folder of sign-off's SS and FF extraction); `SLICE_FROM=eco` builds the cluster with the slice's ECO result |
-| `make signoff` | every level to GDS, the full `signoff run` of both levels, and the project's own checks (hours) |
+| `make cluster-eco` | sign-off's extraction of the routed cluster (`signoff run --only parasitics`), then the timing ECO on it: clock balance, setup and hold repair and routing, into the variant `VARIANT_eco` |
+| `make slice-eco` | the same ECO for the slice (`ECO_PARASITICS` names a folder of sign-off's SS and FF extraction); `SLICE_FROM=eco` builds the cluster with the slice's ECO result |
+| `make signoff` | every level to GDS, the cluster's ECO, the full `signoff run` of the slice and then of the cluster, and the project's own checks (hours) |
 | `make scan-shift` | the scan shift simulation through every chain of both levels, and its known-bad case |
 | `make flat-timing` | flat timing of the cluster with both levels' netlists and parasitics, every mode and corner, and its known-bad case |
 | `make floorplan-targets` | slice utilization in both outlines, channel widths, SLVT share and clock arrival at the port-register groups, and its known-bad case |
