@@ -217,19 +217,25 @@ floorplan-targets:
 	scripts/floorplan_targets_case.sh
 
 # Full rebuild and sign-off of every level
-# The cluster is signed off after its ECO, and after the slice: its power
-# check counts each slice with the power of the slice's own run only if that
-# run's report exists when the cluster's run starts, and takes Liberty alone
-# otherwise (9.3 mW for the cluster against 291 mW). The project's own checks run last. Every
-# command runs even when another fails, the target fails if any of them
-# did, and each log is kept in build/signoff/logs.
-signoff: cluster-eco
+# The slice is signed off while the cluster's flow runs, and the cluster
+# after its ECO and after the slice: its power check counts each slice with
+# the power of the slice's own run only if that run's report exists when the
+# cluster's run starts, and takes Liberty alone otherwise (9.3 mW for the
+# cluster against 291 mW). The project's own checks run last. Every command
+# runs even when another fails, the target fails if any of them did, and
+# each log is kept in build/signoff/logs.
+signoff:
 	mkdir -p build/signoff/logs
+	$(MAKE) --no-print-directory slice-abstract
 	status=0; \
 	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
-		>build/signoff/logs/viu_slice.log 2>&1 || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
-	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
-		>build/signoff/logs/viu_cluster.log 2>&1 || status=1; tail -n 3 build/signoff/logs/viu_cluster.log; \
+		>build/signoff/logs/viu_slice.log 2>&1 & slice=$$!; \
+	cluster=0; $(MAKE) --no-print-directory cluster-eco || { status=1; cluster=1; }; \
+	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
+	if [ $$cluster -eq 0 ]; then \
+		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
+			>build/signoff/logs/viu_cluster.log 2>&1 || status=1; tail -n 3 build/signoff/logs/viu_cluster.log; \
+	else echo "signoff: viu_cluster not run, its flow failed"; fi; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory floorplan-targets || status=1; \

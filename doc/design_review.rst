@@ -301,11 +301,14 @@ requirements and the plan alone.
        up to column 3 instead puts T about 20 ps later, while the units,
        which the ECO balances to their own mean, stay level with the old T.
        A unit that is late with an empty chain cannot move either.
-     - Fixed. The ECO moves every slice pin to the latest slice pin by
-       adding buffers, and the units by the same amount on average, each
-       toward the mean of the units less its offset.
-     - The clock balance of the next ECO on sign-off's extraction (slice
-       pin spread and unit offsets at SS).
+     - Fixed, then set aside. The ECO moved every slice pin to the latest
+       slice pin by adding buffers, and the units by the same amount on
+       average. On the present tree that balance widened the slice pins'
+       spread from 12.4 to 23.2 ps and left the ECO's routing at 389
+       violations, so the ECO no longer balances the clock (specification,
+       Clock structure). The slice pins' routed spread is 12.4 ps.
+     - The balance in the failed ECO of run 2026-12-21-cluster-clock (slice
+       pins and units at SS before and after it).
    * - C3
      - medium
      - Hold does not ease with the 10 ns shift period, and the spine chains

@@ -955,13 +955,22 @@ puts parts of the trunk's star net on lower layers with many vias. In the
 first clean build (run 2026-12-20-clean-build) the column 3 and east arms
 came out about 21 ps late and the column 0 and 1 taps up to 13 ps early, so
 the slice clock pins spread by 31 ps and the gated units by 42 ps at SS. The
-timing ECO of the routed cluster therefore balances the tree again before it
-repairs timing. It reads sign-off's extraction and moves every slice pin to
-the latest slice pin, since a slice pin seldom has a chain to shorten. The
-units move by the same amount on average, each toward the mean of the units
-counted less its goal's offset. Each move adds or removes whole delay
-buffers (about 18 ps each), and the last buffer of each chain is then sized.
-Only the changed clock nets are routed again.
+timing ECO of that build therefore balanced the tree again on sign-off's
+extraction before it repaired timing, moving every slice pin to the latest
+slice pin and each gated unit toward its goal by whole delay buffers (about
+18 ps each).
+
+The present tree, with BUFx16f trunk and arm buffers, came out of routing
+with the slice pins 12.4 ps apart (243.0 to 255.4 ps at SS) and the gated
+units 43.6 ps apart once each unit's offset is taken off (run
+2026-12-21-cluster-clock). A balance of that tree brought the units to
+16.1 ps but spread the slice pins to 23.2 ps, because a slice pin that needs
+less than one buffer gets a whole one. It added 16 buffers and changed the
+tap nets and gated clock nets, which are routed at double spacing, and the
+ECO's routing then held 389 violations. The ECO therefore leaves the routed
+clock tree as it is, and the units' spread is left to timing repair. The
+balance step stays in the flow and runs only when ``ECO_CLOCK_BALANCE=1`` is
+set.
 
 The arrangement follows from the window at the port registers, which is
 derived in `Clock arrival at port registers`_.

@@ -93,9 +93,11 @@ set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(E
 log_cmd global_route -start_incremental
 
 # Balance the clock on the routed parasitics
-# Only the cluster has a spine trunk. Its chains of delay buffers were set
-# on placement estimates, and the routed tree misses them by up to 30 ps.
-if {![env_var_exists_and_non_empty ECO_CLOCK_BALANCE] || $::env(ECO_CLOCK_BALANCE)} {
+# Only the cluster has a spine trunk, and only ECO_CLOCK_BALANCE=1 balances
+# it. Its routed tree came within 12 ps at the slice pins, while the balance
+# changed the tap nets and the gated units' nets, and the router then held
+# 389 violations around those wide-spaced clock nets.
+if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
   source $::env(VIU_FLOW_SCRIPTS)/eco_clock.tcl
   report_slacks balanced
 }
