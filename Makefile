@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 VARIANT ?= base
+# An ECO variant (NAME_eco) keeps the outline of the variant it came from.
+OUTLINE = $(patsubst %_eco,%,$(VARIANT))
 SIGNOFF_CORES ?= 4
 
 export TMPDIR ?= /tmp
@@ -49,9 +51,29 @@ SLICE_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,slice_pins.tcl post_floorplan.t
 SLICE_PLACE_HOOKS := $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_repair.tcl)
 SLICE_CTS_HOOKS := $(addprefix $(SCRIPTS)/,slice_clock.tcl slice_post_cts.tcl post_cts.tcl)
 
+# Only the base revision is synthesized. Every other variant starts from
+# the base revision's netlist, which is read against the variant's own views.
+BASE_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+
+define FROZEN_NETLIST
+	mkdir -p $(call RESULTS,$(1))
+	cp $(call BASE_RESULTS,$(1))/1_2_yosys.v $(call BASE_RESULTS,$(1))/1_2_yosys.sdc $(call RESULTS,$(1))/
+	$(call ORFS,$(1)) do-1_synth
+endef
+
+ifeq ($(VARIANT),base)
 slice-synth:
-	$(STAGE) slice-synth-$(VARIANT) $(SLICE_RTL) flow/viu_slice -- \
+	$(STAGE) slice-synth-base $(SLICE_RTL) flow/viu_slice -- \
 		$(call ORFS,viu_slice) do-yosys-canonicalize do-yosys do-1_synth
+else
+slice-synth:
+	$(MAKE) --no-print-directory VARIANT=base slice-synth
+	$(STAGE) slice-synth-$(VARIANT) $(call BASE_RESULTS,viu_slice)/1_2_yosys.v flow/viu_slice -- \
+		$(MAKE) --no-print-directory slice-netlist-steps
+endif
+
+slice-netlist-steps:
+	$(call FROZEN_NETLIST,viu_slice)
 
 slice-floorplan: slice-synth
 	$(STAGE) slice-floorplan-$(VARIANT) build/stamps/slice-synth-$(VARIANT).sha $(SLICE_FLOORPLAN_HOOKS) -- \
@@ -78,15 +100,13 @@ slice-final: slice-route
 # variant, VARIANT_eco, which ORFS then reports and streams. Sign-off's
 # extraction is used where ECO_PARASITICS names its folder (SS.spef and
 # FF.spef of the same routing). Otherwise the routed nets are estimated from
-# their global-route guides. The synthesized netlist is copied along, because
-# sign-off reads it from the variant's folder.
+# their global-route guides.
 ECO_PARASITICS ?=
 ECO_RESULTS = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)_eco
 
 define ECO_STEPS
 	mkdir -p $(call ECO_RESULTS,$(1))
 	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_1_fill.sdc
-	cp $(call RESULTS,$(1))/1_2_yosys.v $(call ECO_RESULTS,$(1))/1_2_yosys.v
 	$(call ORFS,$(1),$(VARIANT)_eco) ECO_DB=$(CURDIR)/$(call RESULTS,$(1))/6_final.odb \
 		ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) \
 		RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
@@ -122,9 +142,20 @@ CLUSTER_PLACE_HOOKS := $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_repair.tcl)
 CLUSTER_CTS_HOOKS := $(addprefix $(SCRIPTS)/,cluster_clock.tcl cluster_scan_order.tcl clock_procs.tcl cluster_clock_post.tcl cluster_post_cts.tcl post_cts.tcl)
 CLUSTER_ROUTE_HOOKS := $(addprefix $(SCRIPTS)/,cluster_route.tcl)
 
+ifeq ($(VARIANT),base)
 cluster-synth: slice-abstract
-	$(STAGE) cluster-synth-$(VARIANT) rtl flow/viu_cluster build/stamps/slice-abstract-$(SLICE_FROM)-$(VARIANT).sha -- \
+	$(STAGE) cluster-synth-base rtl flow/viu_cluster build/stamps/slice-abstract-$(SLICE_FROM)-base.sha -- \
 		$(call ORFS,viu_cluster) do-yosys-canonicalize do-yosys do-1_synth
+else
+cluster-synth: slice-abstract
+	$(MAKE) --no-print-directory VARIANT=base cluster-synth
+	$(STAGE) cluster-synth-$(VARIANT) $(call BASE_RESULTS,viu_cluster)/1_2_yosys.v flow/viu_cluster \
+		build/stamps/slice-abstract-$(SLICE_FROM)-$(VARIANT).sha -- \
+		$(MAKE) --no-print-directory cluster-netlist-steps
+endif
+
+cluster-netlist-steps:
+	$(call FROZEN_NETLIST,viu_cluster)
 
 cluster-floorplan: cluster-synth
 	$(STAGE) cluster-floorplan-$(VARIANT) build/stamps/cluster-synth-$(VARIANT).sha $(CLUSTER_FLOORPLAN_HOOKS) -- \
@@ -155,7 +186,7 @@ export CLUSTER_VARIANT
 
 cluster-parasitics: cluster-final
 	$(STAGE) cluster-parasitics-$(VARIANT) build/stamps/cluster-final-$(VARIANT).sha -- \
-		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) --only parasitics -D variant=$(VARIANT) \
+		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) --only parasitics -D variant=$(VARIANT) -D outline=$(OUTLINE) \
 		-D slice_variant=$(SLICE_VARIANT) --out $(CLUSTER_PARASITICS)
 
 cluster-eco: cluster-parasitics
@@ -199,7 +230,7 @@ images:
 
 # Bump feed points of the cluster, for the sign-off IR drop
 bumps:
-	BUMP_DB=$(call RESULTS,viu_cluster)/2_floorplan.odb BUMP_OUT=signoff/viu_cluster.bumps.toml \
+	BUMP_DB=$(call RESULTS,viu_cluster)/2_floorplan.odb BUMP_OUT=signoff/viu_cluster-$(OUTLINE).bumps.toml \
 		openroad -no_init -exit scripts/bump_sources.tcl
 
 # Project checks on the routed levels, each with its known-bad case
@@ -228,12 +259,12 @@ signoff:
 	mkdir -p build/signoff/logs
 	$(MAKE) --no-print-directory slice-abstract
 	status=0; \
-	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
+	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) -D outline=$(OUTLINE) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
 		>build/signoff/logs/viu_slice.log 2>&1 & slice=$$!; \
 	cluster=0; $(MAKE) --no-print-directory cluster-eco || { status=1; cluster=1; }; \
 	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
 	if [ $$cluster -eq 0 ]; then \
-		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
+		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
 			>build/signoff/logs/viu_cluster.log 2>&1 || status=1; tail -n 3 build/signoff/logs/viu_cluster.log; \
 	else echo "signoff: viu_cluster not run, its flow failed"; fi; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -1002,7 +1002,7 @@ feed points. VDD bumps stand at x, y = 25 + 50i, 25 + 50j um from the die's
 lower left corner and VSS bumps at 50 + 50i, 50 + 50j um, so the two nets are
 offset by 25 um in both directions. ``scripts/bump_sources.tcl`` reads the M9
 straps of each net from the floorplan and writes a feed point every 2 um
-along each strap under a pad into ``signoff/viu_cluster.bumps.toml``
+along each strap under a pad into ``signoff/viu_cluster-base.bumps.toml``
 (``make bumps``), which the cluster's sign-off configuration includes.
 
 The cluster's straps are placed for the bumps and the slices:

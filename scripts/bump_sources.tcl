@@ -1,6 +1,6 @@
 # Bump feed points for static IR drop
 #
-# Usage: BUMP_DB=2_floorplan.odb BUMP_OUT=signoff/viu_cluster.bumps.toml \
+# Usage: BUMP_DB=2_floorplan.odb BUMP_OUT=signoff/viu_cluster-base.bumps.toml \
 #          openroad -no_init -exit scripts/bump_sources.tcl
 # Each net has a bump every 50 um in both directions, and VSS is offset from
 # VDD by 25 um in both. A bump feeds every point of the net's M9 straps under

@@ -2,7 +2,7 @@
 
 # The bump feed points are generated from the floorplan by
 # scripts/bump_sources.tcl (make bumps).
-include = ["signoff/viu_cluster.limits.toml", "signoff/viu_cluster-$outline.limits.toml", "signoff/viu_cluster.bumps.toml"]
+include = ["signoff/viu_cluster.limits.toml", "signoff/viu_cluster-$outline.limits.toml", "signoff/viu_cluster-$outline.frozen.toml", "signoff/viu_cluster-$outline.bumps.toml"]
 design = "designs/viu_cluster.json"
 name = "viu_cluster-$variant"
 
@@ -18,9 +18,10 @@ outline = "base"
 slice_variant = "base"
 
 [files]
-synth = "build/flow/viu_cluster/results/asap7/viu_cluster/$variant/1_2_yosys.v"
+synth = "build/flow/viu_cluster/results/asap7/viu_cluster/base/1_2_yosys.v"
 odb = "build/flow/viu_cluster/results/asap7/viu_cluster/$variant/6_final.odb"
 gds = "build/flow/viu_cluster/results/asap7/viu_cluster/$variant/6_final.gds"
+
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,6 +1,6 @@
 # Slice sign-off
 
-include = ["signoff/viu_slice.limits.toml", "signoff/viu_slice-$outline.limits.toml"]
+include = ["signoff/viu_slice.limits.toml", "signoff/viu_slice-$outline.limits.toml", "signoff/viu_slice-$outline.frozen.toml"]
 design = "designs/viu_slice.json"
 name = "viu_slice-$variant"
 
@@ -11,9 +11,10 @@ variant = "base"
 outline = "base"
 
 [files]
-synth = "build/flow/viu_slice/results/asap7/viu_slice/$variant/1_2_yosys.v"
+synth = "build/flow/viu_slice/results/asap7/viu_slice/base/1_2_yosys.v"
 odb = "build/flow/viu_slice/results/asap7/viu_slice/$variant/6_final.odb"
 gds = "build/flow/viu_slice/results/asap7/viu_slice/$variant/6_final.gds"
+
 
 [[macro]]
 name = "fakeregfile_64x64"
