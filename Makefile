@@ -148,7 +148,7 @@ cluster-synth: slice-abstract
 		$(call ORFS,viu_cluster) do-yosys-canonicalize do-yosys do-1_synth
 else
 cluster-synth: slice-abstract
-	$(MAKE) --no-print-directory VARIANT=base cluster-synth
+	$(MAKE) --no-print-directory VARIANT=base SLICE_FROM=final cluster-synth
 	$(STAGE) cluster-synth-$(VARIANT) $(call BASE_RESULTS,viu_cluster)/1_2_yosys.v flow/viu_cluster \
 		build/stamps/slice-abstract-$(SLICE_FROM)-$(VARIANT).sha -- \
 		$(MAKE) --no-print-directory cluster-netlist-steps
