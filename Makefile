@@ -248,7 +248,9 @@ floorplan-targets:
 	scripts/floorplan_targets_case.sh
 
 # Full rebuild and sign-off of every level
-# The slice is signed off while the cluster's flow runs, and the cluster
+# Each level's hand-off views are written ahead of its sign-off run, whose
+# rebuilt check compares them with the committed ones. The slice is signed
+# off while the cluster's flow runs, and the cluster
 # after its ECO and after the slice: its power check counts each slice with
 # the power of the slice's own run only if that run's report exists when the
 # cluster's run starts, and takes Liberty alone otherwise (9.3 mW for the
@@ -258,10 +260,11 @@ floorplan-targets:
 signoff:
 	mkdir -p build/signoff/logs
 	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory slice-handoff
 	status=0; \
 	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) -D outline=$(OUTLINE) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
 		>build/signoff/logs/viu_slice.log 2>&1 & slice=$$!; \
-	cluster=0; $(MAKE) --no-print-directory cluster-eco || { status=1; cluster=1; }; \
+	cluster=0; $(MAKE) --no-print-directory cluster-eco cluster-handoff || { status=1; cluster=1; }; \
 	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
 	if [ $$cluster -eq 0 ]; then \
 		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
@@ -278,4 +281,6 @@ docs:
 	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html; done
 
 clean:
-	rm -rf build/flow build/stamps build/signoff build/doc
+	rm -rf build/flow build/stamps build/signoff build/doc build/handoff
+
+include flow/handoff.mk
