@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
-.PHONY: all test reset-xcheck ci-flow early check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing floorplan-targets docs clean \
+.PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing floorplan-targets docs clean \
 	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
 	images
@@ -247,33 +247,65 @@ floorplan-targets:
 	VARIANT=$(VARIANT) scripts/floorplan_targets.sh
 	scripts/floorplan_targets_case.sh
 
-# Full rebuild and sign-off of every level
-# Each level's hand-off views are written ahead of its sign-off run, whose
-# rebuilt check compares them with the committed ones. The slice is signed
-# off while the cluster's flow runs, and the cluster
-# after its ECO and after the slice: its power check counts each slice with
-# the power of the slice's own run only if that run's report exists when the
-# cluster's run starts, and takes Liberty alone otherwise (9.3 mW for the
-# cluster against 291 mW). The project's own checks run last. Every command
-# runs even when another fails, the target fails if any of them did, and
-# each log is kept in build/signoff/logs.
-signoff:
+# Full rebuild and sign-off
+# A revision runs both levels' flows, writes each level's hand-off views
+# ahead of its sign-off run (whose rebuilt check compares them with the
+# committed ones), and signs off the slice while the cluster's flow runs.
+# The cluster is signed off after its ECO and after the slice: its power
+# check counts each slice with the power of the slice's own run only if that
+# run's report exists when the cluster's run starts, and takes Liberty alone
+# otherwise (9.3 mW for the cluster against 291 mW). A revision other than
+# base also waits for the base databases that its frozen check reads. Every
+# command runs even when another fails, the target fails if any of them did,
+# and each log is kept in build/signoff/logs. SIGNOFF_FLAGS takes --record
+# after a change that moves the recorded figures, or --release.
+REVISIONS ?= base
+SIGNOFF_FLAGS ?=
+# Runs that write runs/signoff.csv take turns.
+SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock build/signoff/record.lock) signoff run
+BASE_START = $(if $(filter-out base,$(OUTLINE)),$(MAKE) --no-print-directory VARIANT=base $(1),true)
+
+revision:
 	mkdir -p build/signoff/logs
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory slice-handoff
+	$(call BASE_START,slice-final)
 	status=0; \
-	signoff run signoff/viu_slice.toml -j $(SIGNOFF_CORES) -D variant=$(SLICE_VARIANT) -D outline=$(OUTLINE) --out build/signoff/viu_slice-$(SLICE_VARIANT) \
-		>build/signoff/logs/viu_slice.log 2>&1 & slice=$$!; \
+	$(SIGNOFF_RUN) signoff/viu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(SLICE_VARIANT) -D outline=$(OUTLINE) \
+		--out build/signoff/viu_slice-$(SLICE_VARIANT) >build/signoff/logs/viu_slice-$(SLICE_VARIANT).log 2>&1 & slice=$$!; \
 	cluster=0; $(MAKE) --no-print-directory cluster-eco cluster-handoff || { status=1; cluster=1; }; \
-	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice.log; \
+	$(call BASE_START,cluster-eco) || { status=1; cluster=1; }; \
+	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice-$(SLICE_VARIANT).log; \
 	if [ $$cluster -eq 0 ]; then \
-		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) -D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
-			>build/signoff/logs/viu_cluster.log 2>&1 || status=1; tail -n 3 build/signoff/logs/viu_cluster.log; \
-	else echo "signoff: viu_cluster not run, its flow failed"; fi; \
+		$(SIGNOFF_RUN) signoff/viu_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) \
+			-D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
+			>build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log 2>&1 || status=1; \
+		tail -n 3 build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log; \
+	else echo "signoff: viu_cluster $(CLUSTER_VARIANT) not signed off, its flow failed"; fi; \
+	exit $$status
+
+# Project checks of one revision
+own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory floorplan-targets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-cluster || status=1; \
+	exit $$status
+
+# Every revision side by side, then the project's checks of each
+signoff:
+	mkdir -p build/signoff/logs
+	status=0; pids=; \
+	for revision in $(REVISIONS); do \
+		echo "signoff: revision $$revision, log in build/signoff/logs/revision-$$revision.log"; \
+		$(MAKE) --no-print-directory VARIANT=$$revision revision >build/signoff/logs/revision-$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do \
+		grep -h '^SIGNOFF' build/signoff/logs/revision-$$revision.log || { echo "signoff: revision $$revision gave no verdict"; status=1; }; \
+		$(MAKE) --no-print-directory VARIANT=$$revision own-checks || status=1; \
+	done; \
 	exit $$status
 
 docs:

@@ -20,6 +20,13 @@ if [[ $# -eq 0 ]]; then
 fi
 shift
 
+# Wait for another make that runs the same stage
+# The narrow revision's flow calls the base stages that it starts from while
+# the base revision's flow may be running them.
+mkdir -p build/stamps
+exec {lock}>"build/stamps/$name.lock"
+flock "$lock"
+
 # Hash inputs and command
 stamp=build/stamps/$name.sha
 digest=$(
