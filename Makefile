@@ -207,22 +207,22 @@ early:
 	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) --early $(call RESULTS,viu_cluster)/1_2_yosys.v --out build/signoff/early-viu_cluster
 
 check-floorplan:
-	FLOORPLAN_LEVEL=viu_slice FLOORPLAN_DB=$(call RESULTS,viu_slice)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=viu_slice FLOORPLAN_VARIANT=$(VARIANT) FLOORPLAN_DB=$(call RESULTS,viu_slice)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	bash scripts/check_floorplan_case.sh
 
 # Floorplan and scan check of the placed cluster
 # The slice's run prints its chain lengths, and the cluster's spine chains
 # are held within 10% of them.
 check-floorplan-cluster:
-	mkdir -p build/check_floorplan
-	FLOORPLAN_LEVEL=viu_slice FLOORPLAN_DB=$(call RESULTS,viu_slice)/3_place.odb \
-		openroad -no_init -exit scripts/check_floorplan.tcl >build/check_floorplan/viu_slice.log 2>&1; \
-	status=$$?; cat build/check_floorplan/viu_slice.log; \
-	chains=$$(sed -n 's/^PASS chains: lengths \([0-9]*\) to \([0-9]*\), within 10%$$/\1 \2/p' build/check_floorplan/viu_slice.log); \
-	FLOORPLAN_SLICE_CHAINS="$$chains" FLOORPLAN_LEVEL=viu_cluster \
+	mkdir -p build/check_floorplan/$(VARIANT)
+	FLOORPLAN_LEVEL=viu_slice FLOORPLAN_VARIANT=$(VARIANT) FLOORPLAN_DB=$(call RESULTS,viu_slice)/3_place.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl >build/check_floorplan/$(VARIANT)/viu_slice.log 2>&1; \
+	status=$$?; cat build/check_floorplan/$(VARIANT)/viu_slice.log; \
+	chains=$$(sed -n 's/^PASS chains: lengths \([0-9]*\) to \([0-9]*\), within 10%$$/\1 \2/p' build/check_floorplan/$(VARIANT)/viu_slice.log); \
+	FLOORPLAN_SLICE_CHAINS="$$chains" FLOORPLAN_LEVEL=viu_cluster FLOORPLAN_VARIANT=$(VARIANT) \
 		FLOORPLAN_DB=$(call RESULTS,viu_cluster)/3_place.odb \
-		openroad -no_init -exit scripts/check_floorplan.tcl >build/check_floorplan/viu_cluster.log 2>&1 || status=1; \
-	cat build/check_floorplan/viu_cluster.log; exit $$status
+		openroad -no_init -exit scripts/check_floorplan.tcl >build/check_floorplan/$(VARIANT)/viu_cluster.log 2>&1 || status=1; \
+	cat build/check_floorplan/$(VARIANT)/viu_cluster.log; exit $$status
 
 # Layout pictures
 images:

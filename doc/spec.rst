@@ -150,7 +150,8 @@ Pins are placed by edge:
   M4 and M6, and the strip carries them vertically to the east end of the
   spine on M3, M5 and M7,
 * the north edge takes the ``scalar_`` ports above the channel between slices
-  1 and 2, on M7,
+  1 and 2, on M5 and M7 in turn at one M5 pitch (0.048 um), so that the 73
+  pins fit the 4.032 um channel,
 * the south edge has no pins.
 
 No west, north or south pin lies in the east 7% of the base outline, because
@@ -162,9 +163,11 @@ The functional inputs and outputs on the west and east edges are registered
 next to their pins. The channel under the north pins holds no cells,
 so the scalar port registers sit in the spine beside the reduction root and
 drive the north pins over about 84 um of M7. In the narrow revision the
-channel moves 12.3 um west while the north pins stay, and the same M7 wires
-then run over the edge of slice 2, which the slice leaves free because it
-routes only up to M6.
+channel moves 13.248 um west while the north pins stay, and the same M7 wires
+then run over slice 2, which leaves M7 free because it routes only up to M6.
+The M5 pins then lie above the slice and must reach M7 within the 0.54 um
+between the slice's north edge and the die edge. That band is the narrow
+revision's one routing risk at this edge, and it is judged at global route.
 
 Slices route on M1 to M6. The cluster routes on M1 to M7 and uses M7 alone
 over the slices. M8 and M9 carry power. The spine routes east to west on M2,

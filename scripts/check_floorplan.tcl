@@ -542,6 +542,18 @@ if {$level eq "viu_slice"} {
     check_pins $sides {^(issue_|scan_|clk$|rst_n$)} west {M4 M6} $spine_y0 $spine_y1
     set channel_x0 [lindex [dict get $boxes u_slice_1] 2]
     set channel_x1 [lindex [dict get $boxes u_slice_2] 0]
+
+    # Narrow north pins over the base channel between slices 1 and 2
+    # The narrow outline keeps the base pins, which then lie over slice 2, so
+    # their span comes from the base slice width and west margin.
+    if {[regsub {_eco$} $variant {}] ne "base"} {
+      set base_slice_width [lindex [flow_setting $project/flow/viu_slice/config.mk base DIE_AREA] 2]
+      set base_core_x0 [lindex [flow_setting $config base CORE_AREA] 0]
+      set channel_width [flow_setting $config base VIU_SLICE_CHANNEL]
+      set first_column [expr {ceil($base_core_x0 / 0.144 - 0.001) * 0.144}]
+      set channel_x0 [expr {$first_column + 2 * $base_slice_width + $channel_width}]
+      set channel_x1 [expr {$channel_x0 + $channel_width}]
+    }
     check_pins $sides {^scalar_} north {M5 M7} $channel_x0 $channel_x1
     check_pins $sides {^(load_|store_)} east {M4 M6} [expr {$die_y0 + 0.2 * $die_height}] \
       [expr {$die_y1 - 0.2 * $die_height}]

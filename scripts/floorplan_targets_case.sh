@@ -7,8 +7,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Take the base slice for every VARIANT, because the case is drawn in the
+# base outline.
 case_file=tests/cases/floorplan_targets_wide_channel.def
-slice_lef=build/flow/viu_slice/results/asap7/viu_slice/${VARIANT:-base}/viu_slice.lef
+slice_lef=build/flow/viu_slice/results/asap7/viu_slice/base/viu_slice.lef
 echo "floorplan_targets_case: $case_file, a 10.080 um channel"
 if [[ ! -s $slice_lef ]]; then
     echo "floorplan_targets_case: no slice abstract $slice_lef (make slice-abstract)" >&2
