@@ -20,19 +20,15 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# Spine band, from the outline
+# Spine band and the channel between slices 1 and 2, from the outline
 set slice_master [[$block findInst u_slice_0] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set channel_width $::env(VIU_SLICE_CHANNEL)
 set spine_low [expr {[$core yMin] / double($dbu) + $slice_height}]
 set spine_high [expr {[$core yMax] / double($dbu) - $slice_height}]
-
-# Centre of the base outline's channel between slices 1 and 2
-# It is computed from the base slice width and west margin rather than from
-# this die, because the narrow outline keeps the base scalar pins.
-set base_margin 0.432
-set base_slice_width 94.608
-set channel_width $::env(VIU_SLICE_CHANNEL)
-set channel_centre [expr {$base_margin + 2 * $base_slice_width + 1.5 * $channel_width}]
+set first_column [expr {ceil([$core xMin] / (0.144 * $dbu)) * 0.144}]
+set channel_centre [expr {$first_column + 2 * $slice_width + 1.5 * $channel_width}]
 
 # Signal port names
 set ports {}
@@ -111,7 +107,7 @@ set west [concat \
 set placed [viu_place_edge $block [lreverse $west] west {M4 M6} \
   [expr {$spine_low + 1.0}] [expr {$spine_high - 1.0}]]
 
-# North edge, over the base channel between slices 1 and 2, M5 and M7 in turn
+# North edge, over the channel between slices 1 and 2, M5 and M7 in turn
 # at one M5 pitch, so that the 73 pins fit the channel
 set scalar [concat scalar_valid [viu_ports $ports {^scalar_tag}] [viu_ports $ports {^scalar_data}]]
 set m5_pitch [expr {[[$tech findLayer M5] getPitch] / double($dbu)}]
