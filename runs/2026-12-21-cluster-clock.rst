@@ -292,10 +292,19 @@ count over its last twelve iterations, so the ECO failed as it must::
    Error: eco.tcl, 228 eco: detailed routing left 389 violations
 
 Its database is kept as ``6_eco-failed.odb``. The rebuilt cluster therefore
-has no ECO result and no sign-off. Rerouting a 35-pin branch among the ECO's new cells is the likely cause,
-which was not examined further; the next ECO should move the cell that blocks
-the pin's access instead, and the balance should round a slice pin's shift
-down when it is under one buffer.
+has no ECO result and no sign-off from this run.
+
+The router's report of the failed ECO (``5_eco_drc.rpt``) names a clock net
+in 248 of the 389 violations: the tap net of column 2 (25), the delay
+chains ahead of the crossbar's units and the gated clock nets of the
+crossbar's input and return units, mostly against the supply rails on M1
+and M2. Those nets are routed at double spacing, and the
+balance had changed their pins, so the ECO had destroyed their wires and the
+router could not place them again among the routed cells. The pin-access
+fix was not the cause. The balance gave 4.8 ps of setup at SS and cost
+14 ps of hold, while the routed tree already had its slice pins within
+12.4 ps, so the ECO no longer balances the clock unless
+``ECO_CLOCK_BALANCE=1`` is set (commit ``cad68e9``).
 
 The own checks on the routed cluster before its ECO (commit ``1f540e7``):
 
