@@ -306,6 +306,21 @@ fix was not the cause. The balance gave 4.8 ps of setup at SS and cost
 12.4 ps, so the ECO no longer balances the clock unless
 ``ECO_CLOCK_BALANCE=1`` is set (commit ``cad68e9``).
 
+A second ECO of the same routed cluster without the balance (trial
+``eco-2``, 4 threads) repaired setup to +10.8 ps with 65 resized cells (56
+of them Vt swaps) and 12 hold buffers, and routed 247 nets again. The router
+stopped on the same scan-enable pin (DRT-1231), the ECO routed that branch
+again, and the second routing held 269 violations from its 4th to its 64th
+iteration (142 minutes in all). 197 of the 269 named a clock net, again the
+gated units' clock roots in the crossbar and the load port beside the
+supply rails, nets that the ECO had not touched but the router had ripped
+up around new cells. Two changes followed (commit ``3eeaefe``): a Vt swap no
+longer counts as a change of its nets, since the L and SL cells differ only
+in their implant layer, which cuts the nets routed again to 114, and every
+net loses its non-default rule before the ECO's routing, so that ripped-up
+clock nets may be placed again at the normal spacing. Their routed wires
+are kept.
+
 The own checks on the routed cluster before its ECO (commit ``1f540e7``):
 
 - ``make scan-shift``: 45 of 45 cluster chains pass (404 and 405 flops, 894
