@@ -321,6 +321,15 @@ net loses its non-default rule before the ECO's routing, so that ripped-up
 clock nets may be placed again at the normal spacing. Their routed wires
 are kept.
 
+With both changes the same ECO (trial ``eco-3``, 6 threads) routed 114 nets
+again and ended with 0 violations after 35 minutes of routing (110, 64, 8
+and 0 violations in its last passes). Its slack on the flow's own extraction
+was -0.4 ps at SS (hold +11.5 ps at SS, +3.6 ps at FF), on a reduction tree
+register into a crossbar return register, where the repair had estimated
++10.8 ps. The reduction tree's registers are clocked at 479 ps and the
+return register at 418 ps, so that path carries 61 ps of skew. The ECO's
+setup margin was raised from 10 to 20 ps for the clean build.
+
 The own checks on the routed cluster before its ECO (commit ``1f540e7``):
 
 - ``make scan-shift``: 45 of 45 cluster chains pass (404 and 405 flops, 894

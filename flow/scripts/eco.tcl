@@ -91,8 +91,11 @@ set old_area [rsz::design_area]
 # rebuffering: on the routed cluster it stopped with RSZ-0074 (no tree from
 # the global routes of a flip-flop's output net), while sizing and Vt swaps
 # alone took a trial routing from -52.9 to +10.1 ps. Hold buffers are still
-# added. The margins are in ps.
-set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# added. The margins are in ps. The setup margin is 20 ps because the
+# repaired cells' nets come out slower once routed: an ECO of the rebuilt
+# cluster repaired to +10.8 ps on sign-off's extraction and measured -0.4 ps
+# after its routing, on the reduction tree's paths into the crossbar.
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
 log_cmd global_route -start_incremental
 
