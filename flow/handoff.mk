@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff slice-handoff cluster-handoff handoff-views slice-extraction cluster-extraction
+.PHONY: handoff slice-handoff cluster-handoff handoff-views slice-views cluster-views slice-extraction cluster-extraction
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -107,13 +107,22 @@ cluster-handoff: cluster-extraction $(CLUSTER_VIEWS)/6_final.odb $(CLUSTER_VIEWS
 
 # Committed views
 # The LEF, Liberty and east pin order of each revision are committed under
-# views/ and compared with the built ones by sign-off's rebuilt check.
-handoff-views:
+# views/ and compared with the built ones by sign-off's rebuilt check. Each
+# level is copied on its own, since the slice's views are ready long before
+# the cluster's.
+handoff-views: slice-views cluster-views
+
+slice-views:
 	mkdir -p views
-	for level in viu_slice viu_cluster; do \
-		cp $(HANDOFF_DIR)/$$level-$(VARIANT)/$$level.lef views/$$level-$(VARIANT).lef || exit 1; \
-		for corner in $(HANDOFF_CORNERS); do \
-			cp $(HANDOFF_DIR)/$$level-$(VARIANT)/$${level}_$$corner.lib views/$$level-$(VARIANT)_$$corner.lib || exit 1; \
-		done; \
+	cp $(SLICE_HANDOFF)/viu_slice.lef views/viu_slice-$(VARIANT).lef
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(SLICE_HANDOFF)/viu_slice_$$corner.lib views/viu_slice-$(VARIANT)_$$corner.lib || exit 1; \
 	done
-	cp $(HANDOFF_DIR)/viu_cluster-$(VARIANT)/viu_cluster_east_pins.csv views/viu_cluster-$(VARIANT)_east_pins.csv
+
+cluster-views:
+	mkdir -p views
+	cp $(CLUSTER_HANDOFF)/viu_cluster.lef views/viu_cluster-$(VARIANT).lef
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(CLUSTER_HANDOFF)/viu_cluster_$$corner.lib views/viu_cluster-$(VARIANT)_$$corner.lib || exit 1; \
+	done
+	cp $(CLUSTER_HANDOFF)/viu_cluster_east_pins.csv views/viu_cluster-$(VARIANT)_east_pins.csv

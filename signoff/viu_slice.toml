@@ -16,6 +16,25 @@ odb = "build/flow/viu_slice/results/asap7/viu_slice/$variant/6_final.odb"
 gds = "build/flow/viu_slice/results/asap7/viu_slice/$variant/6_final.gds"
 
 
+# Committed abstract
+# The LEF and the Liberty of each corner that the cluster and the core read
+# are committed under views/ and must equal what make handoff writes.
+[[rebuilt]]
+committed = "views/viu_slice-$outline.lef"
+built = "build/handoff/viu_slice-$outline/viu_slice.lef"
+
+[[rebuilt]]
+committed = "views/viu_slice-${outline}_slow.lib"
+built = "build/handoff/viu_slice-$outline/viu_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/viu_slice-${outline}_typical.lib"
+built = "build/handoff/viu_slice-$outline/viu_slice_typical.lib"
+
+[[rebuilt]]
+committed = "views/viu_slice-${outline}_fast.lib"
+built = "build/handoff/viu_slice-$outline/viu_slice_fast.lib"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
