@@ -24,8 +24,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
 .PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing floorplan-targets docs clean \
-	slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
-	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
+	slice-synth slice-floorplan slice-scan-order slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
+	cluster-synth cluster-floorplan cluster-scan-order cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
 	images
 
 all: cluster-final
@@ -75,13 +75,44 @@ endif
 slice-netlist-steps:
 	$(call FROZEN_NETLIST,viu_slice)
 
+# Every other variant also stitches its scan chains in exactly the base
+# revision's order, which the frozen netlist holds. The order is read from
+# the base placement of the slice and from the base clock tree stage of the
+# cluster, whose hook reorders the spine chains after the tree.
+SCAN_ORDER = $(call RESULTS,$(1))/scan_order.txt
+SCAN_ORDER_LOG = build/flow/$(1)/logs/asap7/$(1)/$(VARIANT)/scan_order.log
+
+define SCAN_ORDER_STEPS
+	mkdir -p $(dir $(call SCAN_ORDER_LOG,$(1)))
+	SCAN_ORDER_DB=$(call BASE_RESULTS,$(1))/$(2).odb SCAN_ORDER_OUT=$(call SCAN_ORDER,$(1)) \
+		openroad -no_init -exit scripts/scan_order.tcl >$(call SCAN_ORDER_LOG,$(1)) 2>&1; \
+	status=$$?; grep '^scan_order: ' $(call SCAN_ORDER_LOG,$(1)); exit $$status
+endef
+
+ifneq ($(VARIANT),base)
+slice-scan-order:
+	$(MAKE) --no-print-directory VARIANT=base slice-place
+	$(STAGE) slice-scan-order-$(VARIANT) build/stamps/slice-place-base.sha scripts/scan_order.tcl -- \
+		$(MAKE) --no-print-directory slice-scan-order-steps
+endif
+
+slice-scan-order-steps:
+	$(call SCAN_ORDER_STEPS,viu_slice,3_place)
+
 slice-floorplan: slice-synth
 	$(STAGE) slice-floorplan-$(VARIANT) build/stamps/slice-synth-$(VARIANT).sha $(SLICE_FLOORPLAN_HOOKS) -- \
 		$(call ORFS,viu_slice) do-floorplan
 
+ifeq ($(VARIANT),base)
 slice-place: slice-floorplan
 	$(STAGE) slice-place-$(VARIANT) build/stamps/slice-floorplan-$(VARIANT).sha $(SLICE_PLACE_HOOKS) -- \
 		$(call ORFS,viu_slice) do-place
+else
+slice-place: slice-floorplan slice-scan-order
+	$(STAGE) slice-place-$(VARIANT) build/stamps/slice-floorplan-$(VARIANT).sha build/stamps/slice-scan-order-$(VARIANT).sha \
+		$(SLICE_PLACE_HOOKS) $(SCRIPTS)/scan_stitch_ordered.tcl -- \
+		$(call ORFS,viu_slice) VIU_SCAN_ORDER=$(CURDIR)/$(call SCAN_ORDER,viu_slice) do-place
+endif
 
 slice-cts: slice-place
 	$(STAGE) slice-cts-$(VARIANT) build/stamps/slice-place-$(VARIANT).sha $(SLICE_CTS_HOOKS) -- \
@@ -157,10 +188,21 @@ endif
 cluster-netlist-steps:
 	$(call FROZEN_NETLIST,viu_cluster)
 
+ifneq ($(VARIANT),base)
+cluster-scan-order:
+	$(MAKE) --no-print-directory VARIANT=base SLICE_FROM=final cluster-cts
+	$(STAGE) cluster-scan-order-$(VARIANT) build/stamps/cluster-cts-base.sha scripts/scan_order.tcl -- \
+		$(MAKE) --no-print-directory cluster-scan-order-steps
+endif
+
+cluster-scan-order-steps:
+	$(call SCAN_ORDER_STEPS,viu_cluster,4_cts)
+
 cluster-floorplan: cluster-synth
 	$(STAGE) cluster-floorplan-$(VARIANT) build/stamps/cluster-synth-$(VARIANT).sha $(CLUSTER_FLOORPLAN_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-floorplan
 
+ifeq ($(VARIANT),base)
 cluster-place: cluster-floorplan
 	$(STAGE) cluster-place-$(VARIANT) build/stamps/cluster-floorplan-$(VARIANT).sha $(CLUSTER_PLACE_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-place
@@ -168,6 +210,18 @@ cluster-place: cluster-floorplan
 cluster-cts: cluster-place
 	$(STAGE) cluster-cts-$(VARIANT) build/stamps/cluster-place-$(VARIANT).sha $(CLUSTER_CTS_HOOKS) -- \
 		$(call ORFS,viu_cluster) do-cts
+else
+# The clock tree stage reads the order too, so that the spine chains are not
+# reordered again.
+cluster-place: cluster-floorplan cluster-scan-order
+	$(STAGE) cluster-place-$(VARIANT) build/stamps/cluster-floorplan-$(VARIANT).sha build/stamps/cluster-scan-order-$(VARIANT).sha \
+		$(CLUSTER_PLACE_HOOKS) $(SCRIPTS)/scan_stitch_ordered.tcl -- \
+		$(call ORFS,viu_cluster) VIU_SCAN_ORDER=$(CURDIR)/$(call SCAN_ORDER,viu_cluster) do-place
+
+cluster-cts: cluster-place
+	$(STAGE) cluster-cts-$(VARIANT) build/stamps/cluster-place-$(VARIANT).sha $(CLUSTER_CTS_HOOKS) -- \
+		$(call ORFS,viu_cluster) VIU_SCAN_ORDER=$(CURDIR)/$(call SCAN_ORDER,viu_cluster) do-cts
+endif
 
 cluster-route: cluster-cts
 	$(STAGE) cluster-route-$(VARIANT) build/stamps/cluster-cts-$(VARIANT).sha $(CLUSTER_ROUTE_HOOKS) -- \
@@ -209,6 +263,7 @@ early:
 check-floorplan:
 	FLOORPLAN_LEVEL=viu_slice FLOORPLAN_VARIANT=$(VARIANT) FLOORPLAN_DB=$(call RESULTS,viu_slice)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	bash scripts/check_floorplan_case.sh
+	bash scripts/scan_order_case.sh
 
 # Floorplan and scan check of the placed cluster
 # The slice's run prints its chain lengths, and the cluster's spine chains

@@ -878,6 +878,15 @@ follow one another in a chain is therefore stitched again, output registers
 first and input registers after them, each kind in its old order. Chain
 lengths and ends do not change.
 
+The narrow revision keeps the base revision's chains, with the same
+flip-flops in the same order between the same ``scan_in`` and ``scan_out``
+pins, because the frozen netlist includes the scan connections. The order is
+read from the base layout (the slice after placement, the cluster after the
+clock tree stage and its reordering) into ``scan_order.txt`` in the narrow
+results folder, and the narrow flow stitches the chains in that order before
+global placement, so that the placer sees the chain nets. The reordering at
+the clock tree stage is then skipped.
+
 
 Clock structure
 ===============

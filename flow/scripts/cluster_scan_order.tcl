@@ -10,6 +10,14 @@
 # old order. Only the run's ends then step toward a later clock.
 # port_of maps each port register to its tap (NAME_in or NAME_out).
 
+# Keep a given order
+# Chains stitched from VIU_SCAN_ORDER already hold the base revision's
+# order after this step, which must not change.
+if {[info exists ::env(VIU_SCAN_ORDER)]} {
+  puts "cluster_scan_order: chains keep the order of $::env(VIU_SCAN_ORDER)"
+  return
+}
+
 set block [ord::get_db_block]
 
 # Return the flop or port that a chain net leads to, and the pin it uses

@@ -128,6 +128,16 @@ export VIU_SCAN_AXIS = y
 export POST_GLOBAL_PLACE_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VIU_FLOW_SCRIPTS)/place_repair.tcl
 
+# A revision other than base stitches its chains in the base revision's
+# order, which the Makefile names in VIU_SCAN_ORDER, ahead of global
+# placement. The placer then sees the chain nets, scan_stitch.tcl only
+# measures the chains and buffers the ports, and the clock tree stage keeps
+# the order (cluster_scan_order.tcl).
+ifneq ($(VIU_SCAN_ORDER),)
+export VIU_SCAN_ORDER
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch_ordered.tcl
+endif
+
 # Clock tree
 # The trunk, arms and taps are built by the hook, and the tree builder only
 # builds the leaf nets below the taps, with LVT buffers. BUFx16f every 140 um

@@ -100,6 +100,15 @@ export VIU_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VIU_FLOW_SCRIPTS)/place_repair.tcl
 
+# A revision other than base stitches its chains in the base revision's
+# order, which the Makefile names in VIU_SCAN_ORDER, ahead of global
+# placement. The placer then sees the chain nets, and scan_stitch.tcl only
+# measures the chains and buffers the ports.
+ifneq ($(VIU_SCAN_ORDER),)
+export VIU_SCAN_ORDER
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VIU_FLOW_SCRIPTS)/scan_stitch_ordered.tcl
+endif
+
 # Clock tree
 # LVT buffers only. The register files are taken off the clock before the
 # tree is built and put on its leaves after it.
