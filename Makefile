@@ -171,7 +171,7 @@ slice-abstract: slice-$(SLICE_FROM)
 CLUSTER_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,cluster_pins.tcl post_floorplan.tcl scan_replace.tcl outline_report.tcl cluster_macros.tcl cluster_regions.tcl cluster_pdn.tcl)
 CLUSTER_PLACE_HOOKS := $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_repair.tcl)
 CLUSTER_CTS_HOOKS := $(addprefix $(SCRIPTS)/,cluster_clock.tcl cluster_scan_order.tcl clock_procs.tcl cluster_clock_post.tcl cluster_post_cts.tcl post_cts.tcl)
-CLUSTER_ROUTE_HOOKS := $(addprefix $(SCRIPTS)/,cluster_route.tcl)
+CLUSTER_ROUTE_HOOKS := $(addprefix $(SCRIPTS)/,cluster_route.tcl cluster_route_post.tcl)
 
 ifeq ($(VARIANT),base)
 cluster-synth: slice-abstract

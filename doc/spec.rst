@@ -149,9 +149,8 @@ Pins are placed by edge:
 * the east edge takes the ``load_`` and ``store_`` ports over its middle, on
   M4 and M6, and the strip carries them vertically to the east end of the
   spine on M3, M5 and M7,
-* the north edge takes the ``scalar_`` ports above the channel between slices
-  1 and 2, on M5 and M7 in turn at one M5 pitch (0.048 um), so that the 73
-  pins fit the 4.032 um channel,
+* the north edge takes the ``scalar_`` ports on M7, centred above the base
+  outline's channel between slices 1 and 2 (see `Pins`_),
 * the south edge has no pins.
 
 No west, north or south pin lies in the east 7% of the base outline, because
@@ -165,9 +164,14 @@ so the scalar port registers sit in the spine beside the reduction root and
 drive the north pins over about 84 um of M7. In the narrow revision the
 channel moves 13.248 um west while the north pins stay, and the same M7 wires
 then run over slice 2, which leaves M7 free because it routes only up to M6.
-The M5 pins then lie above the slice and must reach M7 within the 0.54 um
-between the slice's north edge and the die edge. That band is the narrow
-revision's one routing risk at this edge, and it is judged at global route.
+The 0.54 um between the slice's north edge and the die edge is too short for
+a pin to change layers, so every north pin is on M7 and must have a free M7
+track of its own down to the spine. The global router closes the top routing
+layer over a block that obstructs the layer below it, so the cluster's global
+routing is also given M8, with no capacity, to keep M7 open over the slices.
+The router still counts only half of the M7 tracks over a slice, because it
+keeps room for M7's wide vias above a block that obstructs M6. In the narrow
+outline that moves some scalar nets sideways through the band above slice 2.
 
 Slices route on M1 to M6. The cluster routes on M1 to M7 and uses M7 alone
 over the slices. M8 and M9 carry power. The spine routes east to west on M2,
@@ -1278,8 +1282,17 @@ then lie above or below the spine, roughly 270 on each side, and the strip
 carries those vertically. That is under a third of its 901 vertical tracks in
 the narrow outline.
 
-North pins use M7 at every second track (0.128 um), which takes 9.3 um of edge
-centered on x = 182 um.
+North pins use every M7 track (0.064 um), which takes 4.608 um of edge. The
+middle pin, ``scalar_data[27]``, stands on the M7 track nearest the centre of
+the base outline's channel between slices 1 and 2 (x = 195.696 um). That
+centre lies midway between two tracks, and the nearer one to the west is
+taken, so the pins stand at x = 193.360 to 197.968 um. Both outlines use these
+coordinates. In the narrow outline the span lies between the M7 strap pairs at
+x = 190.983 to 192.263 um and 200.184 to 201.464 um, so no pin stands above a
+strap. In the base outline the span is 0.58 um wider than the channel, and
+the 11 pins at its ends stand over slices 1 and 2, clear of their straps. The
+strap pair at x = 195.029 to 196.309 um runs under 21 pins in the middle,
+which stand over the channel.
 
 Each slice has 313 signal pins on its port edge, on M3 and M5. The narrow
 edge of 81.84 um holds 852 M5 pin positions at every second track alone, so
@@ -1289,13 +1302,14 @@ Scalar result port
 ------------------
 
 The 73 scalar result pins (``scalar_valid``, ``scalar_tag[7:0]`` and
-``scalar_data[63:0]``) stand on the north edge at x = 193.98 to 197.44 um,
-on M5 and M7 in turn, above the channel between slices 1 and 2. The channel
-has no rows, so the port registers and the port buffers are placed in the
-spine. The figures in this section come from the signed-off base cluster of
-run 2026-12-20-cluster-eco-3, timed in mode ``func`` with sign-off's
-libraries, parasitics and constraints. Their slacks agree with sign-off's
-own within 0.01 ps.
+``scalar_data[63:0]``) stand on the north edge on M7, at x = 193.360 to
+197.968 um, above the channel between slices 1 and 2 (see `Pins`_). The
+channel has no rows, so the port registers and the port buffers are placed
+in the spine. The figures in this section come from the signed-off base
+cluster of run 2026-12-20-cluster-eco-3, timed in mode ``func`` with
+sign-off's libraries, parasitics and constraints. Their slacks agree with
+sign-off's own within 0.01 ps. In that cluster the pins were on M5 and M7 in
+turn, at x = 193.98 to 197.44 um.
 
 The port registers lie in the north port fence at the top of the spine, at
 x = 189.5 to 209.5 um and y = 149.2 to 151.6 um, 100 to 115 um from their
@@ -1391,13 +1405,14 @@ library's 320 ps limit (274 ps at worst, at SS). A buffer near the pins
 would need rows in the channel, which is kept free of cells.
 
 In the narrow revision the channel centre moves 13.25 um west, to
-x = 182.45 um, while the pins keep their coordinates, so they stand 9.5 to
-13 um inside slice 2. The port buffers again stand on the top row of the
+x = 182.45 um, while the pins keep their coordinates, so they stand 8.9 to
+13.5 um inside slice 2. The port buffers again stand on the top row of the
 spine below their pins, so each net keeps its vertical run of about 90 um,
 but the run must take M7 over slice 2. That changes the layer of 65 of the
-73 runs, about 5,900 um of M3 and M5 in all. The north port fence is
-centred on the channel and moves west with it, so each register's route to
-its port buffer grows by up to 13.25 um.
+73 runs, about 5,900 um of M3 and M5 in all. The north port fence stays
+under the pins, centred on the base outline's channel, so the registers'
+routes to their port buffers need not grow. The estimate below still allows
+for 13.25 um more of each route.
 
 The estimate below takes no credit for the change of layer, although the
 eight nets on M7 in the base measure 0.30 ps/um at SS against 0.47 ps/um on
@@ -1426,10 +1441,7 @@ per um measured on any of the 73 buffer-to-pin nets.
      - 311
 
 These figures are estimated from the base layout, and the narrow cluster is
-signed off on its own. Its 73 M7 wires need 4.7 um of M7 tracks over slice
-2 below the pins, so the narrow outline's M7 straps must leave that width
-free there. In the base a VDD and a VSS strap (x = 195.30 and 196.04 um)
-pass through the pin span over the channel.
+signed off on its own.
 
 Clock arrival at port registers
 -------------------------------

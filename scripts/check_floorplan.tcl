@@ -545,7 +545,7 @@ if {$level eq "viu_slice"} {
 
     # Narrow north pins over the base channel between slices 1 and 2
     # The narrow outline keeps the base pins, which then lie over slice 2, so
-    # their span comes from the base slice width and west margin.
+    # their centre comes from the base slice width and west margin.
     if {[regsub {_eco$} $variant {}] ne "base"} {
       set base_slice_width [lindex [flow_setting $project/flow/viu_slice/config.mk base DIE_AREA] 2]
       set base_core_x0 [lindex [flow_setting $config base CORE_AREA] 0]
@@ -554,7 +554,65 @@ if {$level eq "viu_slice"} {
       set channel_x0 [expr {$first_column + 2 * $base_slice_width + $channel_width}]
       set channel_x1 [expr {$channel_x0 + $channel_width}]
     }
-    check_pins $sides {^scalar_} north {M5 M7} $channel_x0 $channel_x1
+
+    # North pins on M7, one track apart, centred on the channel
+    # An odd count cannot be centred exactly between two tracks, so the span
+    # may lie half a track to either side.
+    set m7 [$tech findLayer M7]
+    set m7_pitch [um [$m7 getPitch]]
+    set scalar_names [lsearch -all -inline -regexp [dict keys $sides] {^scalar_}]
+    set centre [expr {($channel_x0 + $channel_x1) / 2}]
+    set half_span [expr {([llength $scalar_names] / 2.0) * $m7_pitch + 0.001}]
+    check_pins $sides {^scalar_} north {M7} [expr {$centre - $half_span}] [expr {$centre + $half_span}]
+    set tracks [[$block findTrackGrid $m7] getGridX]
+    set scalar_x [lsort -real [lmap name $scalar_names {lindex [dict get $sides $name] 2}]]
+    set off_track [llength [lmap x $scalar_x {
+      if {[lsearch -sorted -integer -exact $tracks [expr {round($x * $::dbu)}]] >= 0} {
+        continue
+      }
+      set x
+    }]]
+    set gaps [lsort -unique -real [lmap x [lrange $scalar_x 1 end] last [lrange $scalar_x 0 end-1] {
+      format %.3f [expr {$x - $last}]
+    }]]
+    verdict pins [expr {$off_track == 0 && $gaps eq [list [format %.3f $m7_pitch]]}] [format \
+      "scalar pins %.3f to %.3f um about %.3f, %d off the M7 tracks, gaps %s um (M7 pitch %.3f)" \
+      [lindex $scalar_x 0] [lindex $scalar_x end] $centre $off_track [join $gaps /] $m7_pitch]
+
+    # Free M7 below every scalar pin over a slice
+    # Over a slice the cluster routes on M7 alone, so a pin above an M7
+    # strap has no way down to the spine.
+    set m7_straps {}
+    foreach supply {VDD VSS} {
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+            lappend m7_straps [box_um $sbox]
+          }
+        }
+      }
+    }
+    set over_slice 0
+    set blocked {}
+    foreach name $scalar_names {
+      set x [lindex [dict get $sides $name] 2]
+      foreach k {0 1 2 3} {
+        lassign [dict get $boxes u_slice_$k] sx0 sy0 sx1 sy1
+        if {$x < $sx0 || $x > $sx1} {
+          continue
+        }
+        incr over_slice
+        foreach strap $m7_straps {
+          lassign $strap x0 y0 x1 y1
+          if {$x0 < $x + $m7_pitch / 4 && $x1 > $x - $m7_pitch / 4 && $y0 < $sy1 && $y1 > $sy0} {
+            lappend blocked $name
+            break
+          }
+        }
+      }
+    }
+    verdict pins [expr {[llength $m7_straps] > 0 && [llength $blocked] == 0}] \
+      "$over_slice scalar pins over a slice, [llength $blocked] above an M7 strap [lrange $blocked 0 3]"
     check_pins $sides {^(load_|store_)} east {M4 M6} [expr {$die_y0 + 0.2 * $die_height}] \
       [expr {$die_y1 - 0.2 * $die_height}]
     set strip [expr {$die_x1 - 0.07 * $base_width}]

@@ -3,9 +3,9 @@
 # West edge, within the spine's height: the issue channel around the clock
 # and reset at the spine's centreline, with the scan ports of the north-row
 # slices above and of the south-row slices below. North edge: the scalar
-# results over the channel between slices 1 and 2, near the reduction root.
-# In the narrow outline they keep their coordinates and lie over slice 2, so
-# they reach the spine on M7, the one layer the cluster has over a slice.
+# results on M7, over the base outline's channel between slices 1 and 2,
+# near the reduction root. In the narrow outline they keep their coordinates
+# and lie over slice 2, where M7 is the one layer the cluster has.
 # East edge: load and store data over the middle 60%, bit by bit, north-row
 # bits above the spine. Horizontal edges alternate M4 and M6. No pin lies on
 # the south edge.
@@ -20,15 +20,19 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# Spine band and the channel between slices 1 and 2, from the outline
+# Spine band, from the outline
 set slice_master [[$block findInst u_slice_0] getMaster]
-set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set channel_width $::env(VIU_SLICE_CHANNEL)
 set spine_low [expr {[$core yMin] / double($dbu) + $slice_height}]
 set spine_high [expr {[$core yMax] / double($dbu) - $slice_height}]
-set first_column [expr {ceil([$core xMin] / (0.144 * $dbu)) * 0.144}]
-set channel_centre [expr {$first_column + 2 * $slice_width + 1.5 * $channel_width}]
+
+# Centre of the base outline's channel between slices 1 and 2
+# It is computed from the base slice width and west margin rather than from
+# this die, because the narrow outline keeps the base scalar pins.
+set base_margin 0.432
+set base_slice_width 94.608
+set channel_width $::env(VIU_SLICE_CHANNEL)
+set channel_centre [expr {$base_margin + 2 * $base_slice_width + 1.5 * $channel_width}]
 
 # Signal port names
 set ports {}
@@ -107,13 +111,19 @@ set west [concat \
 set placed [viu_place_edge $block [lreverse $west] west {M4 M6} \
   [expr {$spine_low + 1.0}] [expr {$spine_high - 1.0}]]
 
-# North edge, over the channel between slices 1 and 2, M5 and M7 in turn
-# at one M5 pitch, so that the 73 pins fit the channel
+# North edge, on adjacent M7 tracks around the track nearest the centre
+# Every pin is on M7 and has a track of its own straight down to the spine,
+# because over a slice the 0.54 um band below the die edge is too short to
+# change layers. The 4.6 um span lies between the M7 strap pairs of the
+# narrow outline. In the base outline a strap pair runs under the middle of
+# the span, where the channel lets those pins drop to M5 or M3.
 set scalar [concat scalar_valid [viu_ports $ports {^scalar_tag}] [viu_ports $ports {^scalar_data}]]
-set m5_pitch [expr {[[$tech findLayer M5] getPitch] / double($dbu)}]
-set span [expr {([llength $scalar] - 1) * $m5_pitch}]
-incr placed [viu_place_edge $block $scalar north {M5 M7} \
-  [expr {$channel_centre - $span / 2}] [expr {$channel_centre + $span / 2}]]
+set m7 [$tech findLayer M7]
+set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
+set middle [viu_track $block $m7 1 $channel_centre]
+set span [expr {([llength $scalar] - 1) * $m7_pitch}]
+incr placed [viu_place_edge $block $scalar north {M7} \
+  [expr {$middle - $span / 2}] [expr {$middle + $span / 2}]]
 
 # East edge, middle 60%, north to south
 set east {}

@@ -71,7 +71,14 @@ set first_column [expr {ceil([$core xMin] / (0.144 * $dbu)) * 0.144}]
 set strip_x0 [expr {$first_column + 4 * $slice_width + 3 * $channel_width}]
 set spine_y0 [expr {$core_y0 + $slice_height}]
 set spine_y1 [expr {$core_y1 - $slice_height}]
-set channel_centre [expr {$first_column + 2 * $slice_width + 1.5 * $channel_width}]
+
+# The scalar pins stay where the base outline has them, over its channel
+# between slices 1 and 2, and their fence stays under them.
+set base_margin 0.432
+set base_slice_width 94.608
+set channel_centre [expr {$base_margin + 2 * $base_slice_width + 1.5 * $channel_width}]
+
+# Fence boxes by edge
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set boxes [dict create \
   east [list [expr {$strip_x0 + 1.0}] [expr {0.2 * $height}] [expr {$core_x1 - 2.5}] [expr {0.8 * $height}]] \

@@ -164,6 +164,7 @@ export VIU_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(VIU_FLOW_SCRIPTS)/cluster_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VIU_FLOW_SCRIPTS)/cluster_route_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(VIU_FLOW_SCRIPTS)/cluster_final_report.tcl
