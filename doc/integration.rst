@@ -80,12 +80,13 @@ Pins and the outline change
      - pins
    * - west
      - ``clk``, ``rst_n``, ``issue_*``, ``scan_*``, within the spine height
-     - 226
+     - 244
    * - east
      - ``load_*``, ``store_*``, over the middle of the edge
      - 1,042
    * - north
-     - ``scalar_*``, above the channel between slices 1 and 2
+     - ``scalar_*`` on M7, above the base outline's channel between slices
+       1 and 2
      - 73
    * - south
      - none

@@ -282,6 +282,24 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      - 43,867 cells
+   * - 2026-12-21-clean-signoff
+     - viu_slice
+     - clean checkout of ``b122a52``, synthesis to GDS, ``signoff run``: SIGNOFF PASS, every figure as recorded
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-21-clean-signoff
+     - viu_cluster
+     - clean checkout of ``b122a52``, synthesis through detailed routing and the ECO; sign-off not reached
+     - -76.7
+     - -1,111
+     - +10.6 (SS), +2.0 (FF)
+     - 0
+     - 0
+     - 48,978 instances before fill (flow count)
 
 RTL freeze
 ----------
@@ -305,3 +323,4 @@ Records
 - `Cluster clock balance and timing ECO on the routed database <2026-12-20-cluster-eco.rst>`_
 - `Cluster clock insertion, input hold and balanced scan chains <2026-12-21-cluster-clock.rst>`_
 - `Surviving cluster mutants <2026-12-21-mutants.rst>`_
+- `Clean-checkout build of the base revision at b122a52 <2026-12-21-clean-signoff.rst>`_

@@ -18,29 +18,33 @@ corner), first in the base outline and then in an outline 7% narrower.
 
 ## Status
 
-The slice is signed off. The cluster was signed off at commit `af76e87`
-and has since been rebuilt; the rebuilt cluster is **not yet signed off**,
-so the design at the current commit is not signed off.
+The design at the current commit is **not signed off**. The slice is signed
+off; the rebuilt cluster has been routed from a clean checkout but has no
+sign-off run yet, and the narrow revision is in progress.
 
-- `viu_slice`, base revision: **SIGNOFF PASS** (run
-  `2026-12-20-cluster-eco-2`; its routed slice is byte-identical to that of
-  run `2026-12-20-slice-route-4`). No slice input has changed since.
+- `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
+  clean checkout of commit `b122a52` (run `2026-12-21-clean-signoff`), with
+  every figure equal to `runs/signoff.csv`. Its LEF and Liberty views are
+  committed under `views/` and compared by sign-off's `rebuilt` check.
 - `viu_cluster`, base revision: **SIGNOFF PASS** at commit `af76e87` (run
   `2026-12-20-cluster-eco-3`), with four spine scan chains and the first
-  clock tree. The figures in the table below are from that run.
-- Since then `scan_in` and `scan_out` grew to 45 bits, so that thirteen
-  spine chains of 404 and 405 flip-flops stand beside the slices' chains of
-  414 and 415 (review finding T3), and the cluster's clock distribution was
-  rebuilt to shorten its insertion delay and clock the input port registers
-  early. The rebuilt cluster (run `2026-12-21-cluster-clock`, commit
-  `1f540e7`) is routed with no router violations and passes the scan shift
-  simulation through all 45 chains. Its timing ECO failed (the ECO's
-  routing stopped at 389 violations after a pin-access fix rerouted a
-  scan-enable branch), so it has no sign-off yet
-  (`runs/2026-12-21-cluster-clock.rst`).
-- The narrow revision has not been started.
-- `make signoff` has not yet been run as a whole from a clean checkout with
-  these changes.
+  clock tree. The cluster figures in the table below are from that run.
+  Since then the spine has thirteen scan chains (review finding T3) and a
+  rebuilt clock distribution. The rebuilt cluster was built from the clean
+  checkout of `b122a52` through detailed routing with 0 violations
+  (`runs/2026-12-21-clean-signoff.rst`); its ECO and its `signoff run` had
+  not finished when this commit was made, so it is not signed off.
+- The narrow revision: the slice is routed in a scratch build with its scan
+  chains in the base order (commit `a6c068d`). Sign-off's frozen check
+  against the base slice passes there (logic, ports and pin order
+  unchanged), and its timing passes in both modes (setup +21.3 ps at SS,
+  hold +14.5 ps at FF). The narrow
+  cluster's global route has 94 overflow on M6 above slice 2, down from
+  1,972, after the north pins moved onto M7 (commit `d9486d8`); that is
+  open. No narrow sign-off run exists.
+- Commit `d9486d8` changes the base cluster's north pins (M7 tracks in both
+  outlines), so the base cluster must be built again from its floorplan
+  before the next sign-off.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -84,12 +88,13 @@ hold cell each.
 | flat timing of the cluster | no miss | passes in both modes at every corner: setup +10.8 ps at SS, hold +8.5 ps at FF; the slices' flip-flops are clocked 2.9 ps before to 0.8 ps after the spine's on average | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
-The slice's figures are from run `2026-12-20-cluster-eco-2` and, for its
-flow, run `2026-12-20-slice-route-4`; the cluster's from run
-`2026-12-20-cluster-eco-3` (commit `af76e87`, four spine chains, first clock
-tree), and the own checks' from the results of run
-`2026-12-20-cluster-eco-2`. See `runs/2026-12-20-cluster-eco.rst`,
-`runs/2026-12-20-clean-build.rst` and `runs/2026-12-20-wide-outline.rst`.
+The slice's figures are from run `2026-12-21-clean-signoff` (the clean
+checkout of commit `b122a52`), which gave every figure of the earlier slice
+runs again. The cluster's are from run `2026-12-20-cluster-eco-3` (commit
+`af76e87`, four spine chains, first clock tree), and the own checks' from
+the results of run `2026-12-20-cluster-eco-2`. See
+`runs/2026-12-21-clean-signoff.rst`, `runs/2026-12-20-cluster-eco.rst` and
+`runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
 die's 1,066 windows, as sign-off samples them.
 
@@ -101,18 +106,28 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `0f6f3ea` with an empty HOME
-passed in 23 minutes. Later commits change only run records and this file.
+CI (`.ci/run`) on a clean clone of commit `d9486d8` with an empty HOME
+passed in 39 minutes, on a machine shared with the clean-checkout build.
+Later commits change only documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
 slice clock gates at extra edges whose values are never read
 (`runs/2026-12-21-mutants.rst`).
 
-Open: the rebuilt cluster's ECO (setup -85.6 ps at SS after routing) and
-sign-off, a whole `make signoff` from a clean checkout, the clock insertion delay (456 ps against an aim of 400) and
-the hold buffers (aim 1,000), and the narrow revision. `signoff/pending` is
-empty. The run records are in `runs/`.
+Open:
+
+- the rebuilt cluster's ECO and `signoff run`, and so a whole `make
+  signoff` from a clean checkout with SIGNOFF PASS at both levels;
+- the clock insertion delay (456 ps at SS against an aim of 400) and the
+  hold buffers (1,327 from the tree stage and 970 from global routing in
+  run `2026-12-21-clean-signoff`, against an aim of 1,000);
+- the narrow revision at both levels, its hand-off views and the release;
+- the two rows of `signoff/pending`: the locked narrow limits bound a
+  figure named `width_um`, which sign-off does not measure (it reports
+  `die_width_um`), so the narrow width goal cannot pass as written.
+
+The run records are in `runs/`.
 
 ## Using it
 
