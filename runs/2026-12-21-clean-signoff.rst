@@ -167,8 +167,20 @@ must be built again from its floorplan for the next clean-checkout run.
 Not reached
 -----------
 
-When this record was written the ECO's routing was running, and the
-cluster's hand-off views, its whole ``signoff run``, the own checks (scan
+The cluster's ECO finished just before this record was committed. Read
+with sign-off's extraction of the routed cluster it started from setup
+-76.7 ps at SS (60 endpoints below zero) and hold +10.6 ps at SS and
++2.0 ps at FF. It resized 155 cells, added 33, routed 136 nets again (68 of
+them without their non-default rule) in 2,745 s with 0 violations, and
+ended at setup +19.4 ps at SS and hold +13.5 ps at SS and +6.7 ps at FF on
+the routed result::
+
+   eco: before slow setup -76.7 ps, hold 10.6 ps
+   eco: detailed route took 2745 s, 0 violations
+   eco: after slow setup 19.4 ps, hold 13.5 ps
+   eco: after fast setup 289.6 ps, hold 6.7 ps
+
+After the ECO, the cluster's hand-off views, its whole ``signoff run``, the own checks (scan
 shift through every chain, flat timing, floorplan targets and the cluster
 floorplan check) and the recording of the cluster's figures had not run.
 The base revision is therefore not yet signed off from a clean checkout.

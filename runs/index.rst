@@ -293,7 +293,7 @@ blank until a run reaches the stage that measures them.
      - 26,651 cells
    * - 2026-12-21-clean-signoff
      - viu_cluster
-     - clean checkout of ``b122a52``, synthesis through detailed routing and the ECO; sign-off not reached
+     - clean checkout of ``b122a52``, synthesis through detailed routing and the ECO (after it: setup +19.4 ps at SS, hold +13.5 ps at SS and +6.7 ps at FF, 0 violations); sign-off not reached; figures before the ECO
      - -76.7
      - -1,111
      - +10.6 (SS), +2.0 (FF)

@@ -31,9 +31,10 @@ sign-off run yet, and the narrow revision is in progress.
   clock tree. The cluster figures in the table below are from that run.
   Since then the spine has thirteen scan chains (review finding T3) and a
   rebuilt clock distribution. The rebuilt cluster was built from the clean
-  checkout of `b122a52` through detailed routing with 0 violations
-  (`runs/2026-12-21-clean-signoff.rst`); its ECO and its `signoff run` had
-  not finished when this commit was made, so it is not signed off.
+  checkout of `b122a52` through detailed routing and its ECO, both with 0
+  router violations; the ECO took setup at SS from -76.7 ps to +19.4 ps
+  (`runs/2026-12-21-clean-signoff.rst`). Its `signoff run` had not run when
+  this commit was made, so it is not signed off.
 - The narrow revision: the slice is routed in a scratch build with its scan
   chains in the base order (commit `a6c068d`). Sign-off's frozen check
   against the base slice passes there (logic, ports and pin order
