@@ -85,8 +85,8 @@ Pins and the outline change
      - ``load_*``, ``store_*``, over the middle of the edge
      - 1,042
    * - north
-     - ``scalar_*`` on M7, above the base outline's channel between slices
-       1 and 2
+     - ``scalar_*`` on M7, at x = 180.944 to 208.848 um, around the base
+       outline's channel between slices 1 and 2
      - 73
    * - south
      - none

@@ -169,9 +169,9 @@ a pin to change layers, so every north pin is on M7 and must have a free M7
 track of its own down to the spine. The global router closes the top routing
 layer over a block that obstructs the layer below it, so the cluster's global
 routing is also given M8, with no capacity, to keep M7 open over the slices.
-The router still counts only half of the M7 tracks over a slice, because it
-keeps room for M7's wide vias above a block that obstructs M6. In the narrow
-outline that moves some scalar nets sideways through the band above slice 2.
+The router also counts only about half of the M7 tracks over a slice,
+because it keeps room for M7's wide vias above a block that obstructs M6, so
+the north pins are spread out (see `Pins`_).
 
 Slices route on M1 to M6. The cluster routes on M1 to M7 and uses M7 alone
 over the slices. M8 and M9 carry power. The spine routes east to west on M2,
@@ -1282,17 +1282,20 @@ then lie above or below the spine, roughly 270 on each side, and the strip
 carries those vertically. That is under a third of its 901 vertical tracks in
 the narrow outline.
 
-North pins use every M7 track (0.064 um), which takes 4.608 um of edge. The
-middle pin, ``scalar_data[27]``, stands on the M7 track nearest the centre of
-the base outline's channel between slices 1 and 2 (x = 195.696 um). That
-centre lies midway between two tracks, and the nearer one to the west is
-taken, so the pins stand at x = 193.360 to 197.968 um. Both outlines use these
-coordinates. In the narrow outline the span lies between the M7 strap pairs at
-x = 190.983 to 192.263 um and 200.184 to 201.464 um, so no pin stands above a
-strap. In the base outline the span is 0.58 um wider than the channel, and
-the 11 pins at its ends stand over slices 1 and 2, clear of their straps. The
-strap pair at x = 195.029 to 196.309 um runs under 21 pins in the middle,
-which stand over the channel.
+North pins stand on M7 tracks at least three tracks (0.192 um) apart, with
+two at most in each 0.57 um cell of the global router. Over a slice the
+router keeps about half of a cell's nine M7 tracks for M7's wide vias, which
+leaves about four. With three pins in a cell it sent some scalar nets round
+through the channel and across the slice's M6 blockage, and with pins on
+adjacent tracks about 40 of them. The pins are taken outward from the M7
+track nearest the centre of the base outline's channel between slices 1 and
+2 (x = 195.696 um), and every track within 0.2 um of an M7 strap pair of
+either outline is skipped. They stand at x = 180.944 to 208.848 um in both
+outlines. In the base outline 10 of them stand over that channel and 63 over
+slices 1 and 2. In the narrow outline 9 stand over its channel between
+slices 1 and 2 and 64 over slice 2. Global-route probes of placed databases
+gave no overflow in either outline with these pins (run
+2026-12-21-north-pins).
 
 Each slice has 313 signal pins on its port edge, on M3 and M5. The narrow
 edge of 81.84 um holds 852 M5 pin positions at every second track alone, so
@@ -1302,8 +1305,9 @@ Scalar result port
 ------------------
 
 The 73 scalar result pins (``scalar_valid``, ``scalar_tag[7:0]`` and
-``scalar_data[63:0]``) stand on the north edge on M7, at x = 193.360 to
-197.968 um, above the channel between slices 1 and 2 (see `Pins`_). The
+``scalar_data[63:0]``) stand on the north edge on M7, at x = 180.944 to
+208.848 um, over the channel between slices 1 and 2 and beside it (see
+`Pins`_). The
 channel has no rows, so the port registers and the port buffers are placed
 in the spine. The figures in this section come from the signed-off base
 cluster of run 2026-12-20-cluster-eco-3, timed in mode ``func`` with

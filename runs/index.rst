@@ -324,3 +324,4 @@ Records
 - `Cluster clock insertion, input hold and balanced scan chains <2026-12-21-cluster-clock.rst>`_
 - `Surviving cluster mutants <2026-12-21-mutants.rst>`_
 - `Clean-checkout build of the base revision at b122a52 <2026-12-21-clean-signoff.rst>`_
+- `North pins and global routing over slice 2 <2026-12-21-north-pins.rst>`_

@@ -555,15 +555,16 @@ if {$level eq "viu_slice"} {
       set channel_x1 [expr {$channel_x0 + $channel_width}]
     }
 
-    # North pins on M7, one track apart, centred on the channel
-    # An odd count cannot be centred exactly between two tracks, so the span
-    # may lie half a track to either side.
+    # North pins on M7 tracks, three tracks apart, two in a routing cell
+    # The global router leaves about four M7 tracks in each of its cells over
+    # a slice, and three pins in a cell sent nets around through the channel.
+    # The span must lie over the port fence, 15 um either side of the centre.
     set m7 [$tech findLayer M7]
     set m7_pitch [um [$m7 getPitch]]
+    set routing_cell [flow_setting $config $variant VIU_ROUTING_CELL]
     set scalar_names [lsearch -all -inline -regexp [dict keys $sides] {^scalar_}]
     set centre [expr {($channel_x0 + $channel_x1) / 2}]
-    set half_span [expr {([llength $scalar_names] / 2.0) * $m7_pitch + 0.001}]
-    check_pins $sides {^scalar_} north {M7} [expr {$centre - $half_span}] [expr {$centre + $half_span}]
+    check_pins $sides {^scalar_} north {M7} [expr {$centre - 15.0}] [expr {$centre + 15.0}]
     set tracks [[$block findTrackGrid $m7] getGridX]
     set scalar_x [lsort -real [lmap name $scalar_names {lindex [dict get $sides $name] 2}]]
     set off_track [llength [lmap x $scalar_x {
@@ -572,12 +573,16 @@ if {$level eq "viu_slice"} {
       }
       set x
     }]]
-    set gaps [lsort -unique -real [lmap x [lrange $scalar_x 1 end] last [lrange $scalar_x 0 end-1] {
-      format %.3f [expr {$x - $last}]
-    }]]
-    verdict pins [expr {$off_track == 0 && $gaps eq [list [format %.3f $m7_pitch]]}] [format \
-      "scalar pins %.3f to %.3f um about %.3f, %d off the M7 tracks, gaps %s um (M7 pitch %.3f)" \
-      [lindex $scalar_x 0] [lindex $scalar_x end] $centre $off_track [join $gaps /] $m7_pitch]
+    set gaps [lmap x [lrange $scalar_x 1 end] last [lrange $scalar_x 0 end-1] {expr {$x - $last}}]
+    set closest [tcl::mathfunc::min {*}$gaps]
+    set per_cell [dict create]
+    foreach x $scalar_x {
+      dict incr per_cell [expr {int(floor($x / $routing_cell))}]
+    }
+    set most [tcl::mathfunc::max {*}[dict values $per_cell]]
+    verdict pins [expr {$off_track == 0 && $closest > 3 * $m7_pitch - 0.001 && $most <= 2}] [format \
+      "scalar pins %.3f to %.3f um about %.3f, %d off the M7 tracks, closest %.3f um apart (M7 pitch %.3f), at most %d in a %.2f um routing cell" \
+      [lindex $scalar_x 0] [lindex $scalar_x end] $centre $off_track $closest $m7_pitch $most $routing_cell]
 
     # Free M7 below every scalar pin over a slice
     # Over a slice the cluster routes on M7 alone, so a pin above an M7

@@ -3,9 +3,9 @@
 # West edge, within the spine's height: the issue channel around the clock
 # and reset at the spine's centreline, with the scan ports of the north-row
 # slices above and of the south-row slices below. North edge: the scalar
-# results on M7, over the base outline's channel between slices 1 and 2,
+# results on M7, around the base outline's channel between slices 1 and 2,
 # near the reduction root. In the narrow outline they keep their coordinates
-# and lie over slice 2, where M7 is the one layer the cluster has.
+# and most lie over slice 2, where M7 is the one layer the cluster has.
 # East edge: load and store data over the middle 60%, bit by bit, north-row
 # bits above the spine. Horizontal edges alternate M4 and M6. No pin lies on
 # the south edge.
@@ -111,19 +111,81 @@ set west [concat \
 set placed [viu_place_edge $block [lreverse $west] west {M4 M6} \
   [expr {$spine_low + 1.0}] [expr {$spine_high - 1.0}]]
 
-# North edge, on adjacent M7 tracks around the track nearest the centre
+# North edge, on M7 tracks near the centre, clear of the straps
 # Every pin is on M7 and has a track of its own straight down to the spine,
 # because over a slice the 0.54 um band below the die edge is too short to
-# change layers. The 4.6 um span lies between the M7 strap pairs of the
-# narrow outline. In the base outline a strap pair runs under the middle of
-# the span, where the channel lets those pins drop to M5 or M3.
+# change layers and M7 is the one layer the cluster has there. The global
+# router keeps about half of M7's tracks over a slice for wide vias, which
+# leaves about four in each of its 0.57 um cells. Three pins in a cell made
+# it send scalar nets around through the channel and across the slice's M6
+# blockage, so each cell takes two pins at most, three tracks apart. The pins
+# keep their coordinates in every outline, so they stand clear of the M7
+# strap pairs of each outline.
 set scalar [concat scalar_valid [viu_ports $ports {^scalar_tag}] [viu_ports $ports {^scalar_data}]]
 set m7 [$tech findLayer M7]
 set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
+set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+set routing_cell $::env(VIU_ROUTING_CELL)
 set middle [viu_track $block $m7 1 $channel_centre]
-set span [expr {([llength $scalar] - 1) * $m7_pitch}]
-incr placed [viu_place_edge $block $scalar north {M7} \
-  [expr {$middle - $span / 2}] [expr {$middle + $span / 2}]]
+
+# Strap pairs of every outline, with 0.2 um of room
+set strap_pairs {}
+foreach width $::env(VIU_OUTLINE_SLICE_WIDTHS) {
+  set pitch [expr {($width + $channel_width) / 10.0}]
+  set first [expr {$base_margin + $width / 2.0 - 0.395}]
+  for {set pair 0} {$pair < 45} {incr pair} {
+    set vss [expr {$first + $pair * $pitch}]
+    lappend strap_pairs [list [expr {$vss - 0.272 - 0.2}] [expr {$vss + 0.736 + 0.272 + 0.2}]]
+  }
+}
+
+# Take free tracks outward from the middle
+set candidates {}
+for {set step -300} {$step <= 300} {incr step} {
+  set x [expr {$middle + $step * $m7_pitch}]
+  set clear 1
+  foreach pair $strap_pairs {
+    if {$x > [lindex $pair 0] && $x < [lindex $pair 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend candidates [list [expr {abs($x - $middle)}] $x]
+  }
+}
+set north_x {}
+set per_cell [dict create]
+foreach candidate [lsort -real -index 0 $candidates] {
+  set x [lindex $candidate 1]
+  set cell [expr {int(floor($x / $routing_cell))}]
+  if {[dict exists $per_cell $cell] && [dict get $per_cell $cell] >= 2} {
+    continue
+  }
+  set crowded 0
+  foreach taken $north_x {
+    if {abs($x - $taken) < 3 * $m7_pitch - 0.001} {
+      set crowded 1
+      break
+    }
+  }
+  if {$crowded} {
+    continue
+  }
+  lappend north_x $x
+  dict incr per_cell $cell
+  if {[llength $north_x] == [llength $scalar]} {
+    break
+  }
+}
+set north_x [lsort -real $north_x]
+foreach name $scalar x $north_x {
+  place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] $die_y1] \
+    -pin_size [list $m7_width 0.2] -force_to_die_boundary
+}
+incr placed [llength $scalar]
+puts [format "cluster_pins: %d pins on the north edge, %.3f to %.3f um, two at most in a %.2f um routing cell" \
+  [llength $scalar] [lindex $north_x 0] [lindex $north_x end] $routing_cell]
 
 # East edge, middle 60%, north to south
 set east {}

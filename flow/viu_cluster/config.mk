@@ -82,6 +82,11 @@ endif
 # margins are two rows. The narrow outline is exactly 93% of the base
 # width, with 87.984 um slices and a 14.2 um strip. Cores end on a whole site.
 export VIU_SLICE_CHANNEL = 4.032
+# Slice widths of every outline, base first, for the north pins, which stand
+# clear of the M7 straps of each outline (flow/viu_slice/config.mk sets them)
+export VIU_OUTLINE_SLICE_WIDTHS = 94.608 87.984
+# The global router's cell on this platform, for the north pins
+export VIU_ROUTING_CELL = 0.57
 CLUSTER_DIE_base = 0 0 407.700 250.56
 CLUSTER_CORE_base = 0.432 0.54 407.214 250.02
 CLUSTER_DIE_narrow = 0 0 379.161 250.56
