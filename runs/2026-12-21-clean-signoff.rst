@@ -10,9 +10,15 @@ changes of trials ``eco-2`` and ``eco-3``. It was started as::
 
 on a new machine with an empty build folder, so every stage ran from
 synthesis. Two scratch builds of the narrow revision ran beside it at lower
-priority (3 and 2 to 4 threads), which slowed its routing. The run had not
-finished when this record was written: it is given here up to the stage
-that it had reached, and what was not reached is listed at the end.
+priority (3 and 2 to 4 threads), which slowed its routing. The session
+ended during the cluster's ECO. In the next session the same command was
+run again in the same clone and build folder, and the content stamps kept
+every finished stage, so the ECO ran again from its start and the rest
+followed. Nothing was run by hand in between.
+
+The slice is signed off. The cluster is not: its ``signoff run`` failed
+``electrical`` on six pins over the slew limit at SS, and every other check
+and every own check passed.
 
 Slice
 -----
@@ -161,27 +167,99 @@ Later commits
 
 Commits ``a6c068d`` and ``d9486d8`` came after this run. The first changes
 only the narrow revision's flow. The second moves the 73 north pins onto
-M7 tracks in both outlines and lends global routing M8, so the base cluster
-must be built again from its floorplan for the next clean-checkout run.
+M7 tracks in both outlines and lends global routing M8, and commit
+``6cd4e9d`` spreads those pins out, so the base cluster must be built again
+from its floorplan for the next clean-checkout run.
 
-Not reached
------------
+Cluster ECO and sign-off
+------------------------
 
-The cluster's ECO finished just before this record was committed. Read
-with sign-off's extraction of the routed cluster it started from setup
--76.7 ps at SS (60 endpoints below zero) and hold +10.6 ps at SS and
-+2.0 ps at FF. It resized 155 cells, added 33, routed 136 nets again (68 of
-them without their non-default rule) in 2,745 s with 0 violations, and
-ended at setup +19.4 ps at SS and hold +13.5 ps at SS and +6.7 ps at FF on
-the routed result::
+The ECO ran again from its start in the second session and gave the same
+result to the digit (155 resized, 33 added, 136 nets routed again, 0
+violations)::
 
    eco: before slow setup -76.7 ps, hold 10.6 ps
    eco: detailed route took 2745 s, 0 violations
    eco: after slow setup 19.4 ps, hold 13.5 ps
    eco: after fast setup 289.6 ps, hold 6.7 ps
 
-After the ECO, the cluster's hand-off views, its whole ``signoff run``, the own checks (scan
-shift through every chain, flat timing, floorplan targets and the cluster
-floorplan check) and the recording of the cluster's figures had not run.
-The base revision is therefore not yet signed off from a clean checkout.
+The stage took 4,023 s with its report and GDS. The cluster's hand-off
+views were written, and its whole ``signoff run`` gave::
 
+   FAIL  electrical   11 of 13 items passed, 242 s
+   SIGNOFF FAIL viu_cluster-base_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+The two failed items are the slew at SS in both modes::
+
+   slew/func/SS  6 pins over; worst _32126_/A 0.3455 ns (at most 0.32), _46014_/A 0.3405 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ``viu_cluster-base_eco``)
+     - value
+   * - setup, SS (func / shift)
+     - +19.4 ps / +860.6 ps
+   * - hold, SS / TT / FF (both modes)
+     - +13.5 / +14.2 / +6.1 ps
+   * - clock arrival at the registers, SS / TT / FF
+     - 439.5 / 334.7 / 275.1 ps
+   * - clock skew, port skew
+     - 94.4 ps, 42.2 ps
+   * - placed cells, cell area
+     - 45,059, 6,002.9 um2
+   * - wire
+     - 801.9 mm, 0 router violations, 0 DRC violations
+   * - power (TT, workload), of which slices
+     - 291.3 mW, 282.1 mW
+   * - static IR drop
+     - 1.33% (9.34 mV)
+   * - mutants caught, control mutants
+     - 93.3%, 90.0%
+
+Cause of the slew failure
+-------------------------
+
+All six pins sit at the far end of long nets across the spine that the
+flow's placement repair buffered: a BUFx3 at x = 311.9 um drives one
+inverter at x = 185.3 um (126 um), another BUFx3 drives four cells 90 um
+away, and a load-port flip-flop drives an inverter 46 um away. The flow
+held them to the SDC's 240 ps on its own estimates, while sign-off's
+extraction put them at 321 to 346 ps against 320 ps. The ECO repaired setup
+and hold only, and read no slew.
+
+Two ECO trials ran on this build's routed cluster and sign-off extraction,
+in a scratch folder with a changed copy of ``eco.tcl``:
+
+- ``repair_design`` ahead of the timing repair found 41 nets over the SDC's
+  limit and inserted 24 buffers. Routed (0 violations, setup +7.6 ps at SS),
+  the ECO's own extraction showed the slew worse, up to 560 ps at the new
+  buffers' nets, because the buffers were legalized where the spine had room.
+  The change was dropped.
+- Sizing up the drivers of every net over the SDC's limit, each to the
+  smallest equivalent cell of at least twice its area, in two rounds (30
+  drivers, then 5 of them again). Its result is in the record of the next
+  commit that changes ``eco.tcl``.
+
+Own checks
+----------
+
+Every own check passed on this build:
+
+- scan shift: 4 slice chains (414 and 415 flip-flops) and all 45 cluster
+  chains (404 to 415), 894 shift cycles, and the known-bad case failed as it
+  must;
+- flat timing of the cluster with the eight slices, both modes, three
+  corners: setup +16.2 ps at SS in ``func``, hold +13.7 / +17.0 / +5.7 ps at
+  SS / TT / FF, 0 unconstrained endpoints, and the 600 ps case failed as it
+  must;
+- floorplan targets at all three corners: slice utilization 55.8% of the
+  narrow core (51.9% here), channels 4.032 um, SLVT 0.3% and 0.9%, port
+  registers within 32.7 / 22.1 / 15.0 ps of the mean arrival at SS / TT / FF
+  (issue) and 41.3 / 32.6 / 27.4 ps (east), and the wide-channel case failed
+  as it must;
+- the cluster floorplan check: 20 checks, 0 failed, spine chains 404 to
+  405 against slice chains of 414 to 415.
+
+The base revision is therefore not signed off from a clean checkout: the
+cluster's slew at SS is the one open item.

@@ -19,33 +19,31 @@ corner), first in the base outline and then in an outline 7% narrower.
 ## Status
 
 The design at the current commit is **not signed off**. The slice is signed
-off; the rebuilt cluster has been routed from a clean checkout but has no
-sign-off run yet, and the narrow revision is in progress.
+off; the rebuilt cluster passes every sign-off check but one, and the
+narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
   clean checkout of commit `b122a52` (run `2026-12-21-clean-signoff`), with
   every figure equal to `runs/signoff.csv`. Its LEF and Liberty views are
   committed under `views/` and compared by sign-off's `rebuilt` check.
-- `viu_cluster`, base revision: **SIGNOFF PASS** at commit `af76e87` (run
-  `2026-12-20-cluster-eco-3`), with four spine scan chains and the first
-  clock tree. The cluster figures in the table below are from that run.
-  Since then the spine has thirteen scan chains (review finding T3) and a
-  rebuilt clock distribution. The rebuilt cluster was built from the clean
-  checkout of `b122a52` through detailed routing and its ECO, both with 0
-  router violations; the ECO took setup at SS from -76.7 ps to +19.4 ps
-  (`runs/2026-12-21-clean-signoff.rst`). Its `signoff run` had not run when
-  this commit was made, so it is not signed off.
+- `viu_cluster`, base revision, rebuilt (thirteen spine scan chains, the
+  rebuilt clock distribution): **SIGNOFF FAIL** in the same clean-checkout
+  run. 28 checks pass; `electrical` fails on six pins over the 320 ps slew
+  limit at SS (worst 345.5 ps), at the far ends of long buffered nets across
+  the spine. Setup is +19.4 ps at SS and hold +6.1 ps at FF, and every own
+  check passes (`runs/2026-12-21-clean-signoff.rst`). The ECO did not repair
+  slew; the fix is being tried on that build.
+- `viu_cluster`, base revision, first clock tree and four spine chains:
+  **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
+  Most cluster figures in the table below are from that run.
+- Commit `6cd4e9d` moves the north pins (two at most in each global-routing
+  cell, three M7 tracks apart) in both outlines, so the base cluster must be
+  built again from its floorplan. Global-route probes of both outlines with
+  these pins end without overflow (`runs/2026-12-21-north-pins.rst`).
 - The narrow revision: the slice is routed in a scratch build with its scan
-  chains in the base order (commit `a6c068d`). Sign-off's frozen check
-  against the base slice passes there (logic, ports and pin order
-  unchanged), and its timing passes in both modes (setup +21.3 ps at SS,
-  hold +14.5 ps at FF). The narrow
-  cluster's global route has 94 overflow on M6 above slice 2, down from
-  1,972, after the north pins moved onto M7 (commit `d9486d8`); that is
-  open. No narrow sign-off run exists.
-- Commit `d9486d8` changes the base cluster's north pins (M7 tracks in both
-  outlines), so the base cluster must be built again from its floorplan
-  before the next sign-off.
+  chains in the base order, and sign-off's frozen check and timing pass
+  there. The narrow cluster has been probed at global routing only. No
+  narrow sign-off run exists.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -85,15 +83,16 @@ hold cell each.
 | power (TT, workload) | none | slice 35.3 mW, cluster 291.4 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains and 36 cluster chains pass on the routed netlists (before the change to 45 chains) | `scripts/scan_shift.sh` |
-| flat timing of the cluster | no miss | passes in both modes at every corner: setup +10.8 ps at SS, hold +8.5 ps at FF; the slices' flip-flops are clocked 2.9 ps before to 0.8 ps after the spine's on average | `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-21-clean-signoff`) | `scripts/scan_shift.sh` |
+| flat timing of the cluster | no miss | passes in both modes at every corner: setup +16.2 ps at SS, hold +5.7 ps at FF; the slices' flip-flops are clocked 7.2 to 8.4 ps after the spine's on average (run `2026-12-21-clean-signoff`) | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
 The slice's figures are from run `2026-12-21-clean-signoff` (the clean
 checkout of commit `b122a52`), which gave every figure of the earlier slice
-runs again. The cluster's are from run `2026-12-20-cluster-eco-3` (commit
-`af76e87`, four spine chains, first clock tree), and the own checks' from
-the results of run `2026-12-20-cluster-eco-2`. See
+runs again. The cluster's sign-off figures are from run
+`2026-12-20-cluster-eco-3` (commit `af76e87`, four spine chains, first
+clock tree), the last cluster with SIGNOFF PASS, and the scan shift and
+flat timing rows from run `2026-12-21-clean-signoff` (commit `b122a52`). See
 `runs/2026-12-21-clean-signoff.rst`, `runs/2026-12-20-cluster-eco.rst` and
 `runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
@@ -118,8 +117,11 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the rebuilt cluster's ECO and `signoff run`, and so a whole `make
-  signoff` from a clean checkout with SIGNOFF PASS at both levels;
+- the rebuilt cluster's slew at SS (six pins up to 25.5 ps over 320 ps),
+  and so a whole `make signoff` from a clean checkout with SIGNOFF PASS at
+  both levels;
+- the base cluster with the north pins of commit `6cd4e9d`, which has not
+  been built past the global-route probes;
 - the clock insertion delay (456 ps at SS against an aim of 400) and the
   hold buffers (1,327 from the tree stage and 970 from global routing in
   run `2026-12-21-clean-signoff`, against an aim of 1,000);
