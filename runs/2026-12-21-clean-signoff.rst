@@ -238,8 +238,18 @@ in a scratch folder with a changed copy of ``eco.tcl``:
   The change was dropped.
 - Sizing up the drivers of every net over the SDC's limit, each to the
   smallest equivalent cell of at least twice its area, in two rounds (30
-  drivers, then 5 of them again). Its result is in the record of the next
-  commit that changes ``eco.tcl``.
+  drivers, then 5 of them again to BUFx24). With the timing repair after it
+  (33 cells added, 185 resized, 196 nets routed again in 5,021 s at 5
+  threads, 0 violations) the ECO ended at setup +20.1 ps at SS and hold
+  +13.4 ps at SS and +6.7 ps at FF. Sign-off's ``electrical`` check on that
+  result (``signoff run --only electrical``) left one pin over the limit::
+
+     fail slew/func/SS: 1 pins over; worst _32427_/A 0.3224 ns (at most 0.32)
+
+  Its driver is a load-port scan flip-flop (SDFHx1) 46 um away, and the
+  larger scan flip-flops are on the flow's don't-use list, so the ECO left
+  it as it was. This sizing is the ECO's from the following commit on; the
+  flip-flop's net is still open.
 
 Own checks
 ----------

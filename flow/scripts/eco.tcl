@@ -109,6 +109,97 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE
   report_slacks balanced
 }
 
+# Size up the drivers of nets over the SDC's slew limit
+# On sign-off's extraction six long nets across the rebuilt cluster's spine
+# came out over sign-off's 320 ps at SS, although the flow had held them to
+# the SDC's 240 ps on its own estimate. Each driver is replaced by the
+# smallest equivalent cell of at least twice its area, in two rounds.
+# Buffers from repair_design made it worse: legalized where the spine had
+# room and then routed, their nets reached 560 ps.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc usable_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set sized 0
+foreach round {1 2} {
+  set drivers {}
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $pin_name]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  foreach name $drivers {
+    set cell [get_cells $name]
+    if {[regexp {^(clkbuf|clkload|cts|delaybuf)} $name] || [string match ICG* [get_name [get_lib_cells -of_objects $cell]]]} {
+      continue
+    }
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set area [get_property $lib_cell area]
+    set best ""
+    set best_area 0
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [get_name $lib_cell] -> stem vt]} {
+      continue
+    }
+    foreach other [get_lib_cells */${stem}x*_ASAP7_75t_$vt] {
+      set other_name [get_name $other]
+      if {![sta::equiv_cells $lib_cell $other]} {
+        continue
+      }
+      set other_area [get_property $other area]
+      if {![usable_cell $other_name] || $other_area < 2 * $area - 1e-6} {
+        continue
+      }
+      if {$best eq "" || $other_area < $best_area} {
+        set best $other_name
+        set best_area $other_area
+      }
+    }
+    if {$best ne ""} {
+      puts "eco: slew round $round, $name [get_name $lib_cell] -> $best"
+      replace_cell $cell $best
+      incr sized
+    }
+  }
+}
+puts "eco: $sized drivers sized up for slew"
+
 log_cmd repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_buffering -verbose
 
@@ -261,3 +352,4 @@ log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
 log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
 report_slacks after
+puts "eco: after, [llength [slew_violators]] pins over the SDC's slew limit"

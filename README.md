@@ -32,7 +32,10 @@ narrow revision is in progress.
   limit at SS (worst 345.5 ps), at the far ends of long buffered nets across
   the spine. Setup is +19.4 ps at SS and hold +6.1 ps at FF, and every own
   check passes (`runs/2026-12-21-clean-signoff.rst`). The ECO did not repair
-  slew; the fix is being tried on that build.
+  slew. It now sizes up the drivers of nets over the SDC's slew limit: a
+  trial on that build's routed cluster left one pin over (322.4 ps, behind
+  a scan flip-flop whose larger sizes are on the don't-use list), with setup
+  +20.1 ps at SS and 0 router violations.
 - `viu_cluster`, base revision, first clock tree and four spine chains:
   **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
   Most cluster figures in the table below are from that run.
@@ -117,7 +120,8 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the rebuilt cluster's slew at SS (six pins up to 25.5 ps over 320 ps),
+- the rebuilt cluster's slew at SS (six pins up to 25.5 ps over 320 ps in
+  the clean-checkout run, one pin 2.4 ps over after the ECO's new sizing),
   and so a whole `make signoff` from a clean checkout with SIGNOFF PASS at
   both levels;
 - the base cluster with the north pins of commit `6cd4e9d`, which has not
