@@ -114,6 +114,8 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE
 # came out over sign-off's 320 ps at SS, although the flow had held them to
 # the SDC's 240 ps on its own estimate. Each driver is replaced by the
 # smallest equivalent cell of at least twice its area, in two rounds.
+# After those two rounds one pin was left at 322 ps, behind a load-port scan
+# flip-flop (SDFHx1) whose stronger cells are on the don't-use list.
 # Buffers from repair_design made it worse: legalized where the spine had
 # room and then routed, their nets reached 560 ps.
 proc slew_violators {} {
@@ -177,12 +179,23 @@ foreach round {1 2} {
     if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [get_name $lib_cell] -> stem vt]} {
       continue
     }
+    # A driver of a family the flow may not pick (the scan flip-flops that
+    # scan insertion maps to) is sized within its own family, to its
+    # strongest cell, since a flip-flop's drive steps add little area.
+    set family [expr {![usable_cell [get_name $lib_cell]]}]
     foreach other [get_lib_cells */${stem}x*_ASAP7_75t_$vt] {
       set other_name [get_name $other]
       if {![sta::equiv_cells $lib_cell $other]} {
         continue
       }
       set other_area [get_property $other area]
+      if {$family} {
+        if {$other_area > $area + 1e-6 && $other_area > $best_area} {
+          set best $other_name
+          set best_area $other_area
+        }
+        continue
+      }
       if {![usable_cell $other_name] || $other_area < 2 * $area - 1e-6} {
         continue
       }
