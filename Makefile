@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
-.PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing floorplan-targets docs clean \
+.PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing scalar-ports floorplan-targets docs clean \
 	slice-synth slice-floorplan slice-scan-order slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
 	cluster-synth cluster-floorplan cluster-scan-order cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
 	images
@@ -297,6 +297,10 @@ scan-shift:
 flat-timing:
 	VARIANT=$(VARIANT) scripts/flat_timing.sh
 	scripts/flat_timing_case.sh
+
+scalar-ports:
+	VARIANT=$(VARIANT) scripts/scalar_ports.sh
+	scripts/scalar_ports_case.sh
 
 floorplan-targets:
 	VARIANT=$(VARIANT) scripts/floorplan_targets.sh

@@ -161,6 +161,7 @@ Other targets:
 | `make signoff` | every level to GDS, the cluster's ECO, the full `signoff run` of the slice and then of the cluster, and the project's own checks (hours) |
 | `make scan-shift` | the scan shift simulation through every chain of both levels, and its known-bad case |
 | `make flat-timing` | flat timing of the cluster with both levels' netlists and parasitics, every mode and corner, and its known-bad case |
+| `make scalar-ports` | timing, placement and routing of the 73 scalar result outputs at every corner from the routed cluster and sign-off's extraction, with the tables of the specification's Scalar result port section, and its known-bad case |
 | `make floorplan-targets` | slice utilization in both outlines, channel widths, SLVT share and clock arrival at the port-register groups, and its known-bad case |
 | `make docs` | HTML of the documents in `doc/` |
 
