@@ -48,6 +48,18 @@ if [[ -f $stamp && $(cat "$stamp") == "$digest" ]]; then
     exit 0
 fi
 
+# Take turns at cluster routing
+# A detailed route of the cluster peaks at about 21 GB, so the routing and
+# ECO stages of two revisions running side by side would exhaust the memory
+# of a 47 GB machine. They wait for each other instead.
+case $name in
+    cluster-route-* | cluster-eco-*)
+        exec {routing}>build/stamps/cluster-routing.lock
+        echo "stage $name: waiting for any other cluster routing to end"
+        flock "$routing"
+        ;;
+esac
+
 # Run and record
 rm -f "$stamp"
 echo "stage $name: running $*"
