@@ -32,3 +32,19 @@ viu_slice-base,setup_slack_ns,0.017151
 viu_slice-base,synth_cells,24237
 viu_slice-base,timed_endpoints,7412
 viu_slice-base,wire_length_um,157088
+viu_slice-narrow,bench_cycles,872
+viu_slice-narrow,bench_dot_latency_cycles,6
+viu_slice-narrow,bench_int8_macs_per_cycle,64
+viu_slice-narrow,bench_ops_per_cycle,2
+viu_slice-narrow,cell_area_um2,3282.28
+viu_slice-narrow,core_area_um2,7647.71
+viu_slice-narrow,die_area_um2,7839.37
+viu_slice-narrow,excepted_endpoints,0
+viu_slice-narrow,exceptions,2
+viu_slice-narrow,hold_slack_ns,0.014487
+viu_slice-narrow,period_ns,1.111
+viu_slice-narrow,power_mw,35.3752
+viu_slice-narrow,setup_slack_ns,0.021315
+viu_slice-narrow,synth_cells,24237
+viu_slice-narrow,timed_endpoints,7412
+viu_slice-narrow,wire_length_um,159775
