@@ -301,6 +301,43 @@ blank until a run reaches the stage that measures them.
      - 0
      - 48,978 instances before fill (flow count)
 
+   * - 2026-12-22-clean-signoff
+     - viu_slice
+     - clean checkout of ``c51482c``, synthesis to GDS, ``signoff run``: SIGNOFF PASS, every figure as recorded
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-22-clean-signoff
+     - viu_slice (narrow)
+     - same build, narrow outline from the base netlist, ``signoff run``: 27 passed, ``rebuilt`` failed (no committed narrow views at that commit), ``goals`` open on ``width_um``
+     - +21.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 26,625 cells
+   * - 2026-12-22-clean-signoff
+     - viu_cluster
+     - same build, synthesis through detailed routing (3 M6 shorts left at slice 3's east edge); ECO started, sign-off not reached; figures after global routing
+     - +11.7
+     - 0
+     - +15.0 (margin reached)
+     - 0
+     - 3 router violations (no DRC run)
+     - 43,501 cells (flow count at global routing)
+   * - 2026-12-22-clean-signoff
+     - viu_cluster (narrow)
+     - same build, placement and clock tree; global-route probe of that database: 0 overflow, setup +1.1 ps after repair
+     - +1.1
+     - 0
+     -
+     - 0
+     -
+     -
+
 RTL freeze
 ----------
 
@@ -325,3 +362,4 @@ Records
 - `Surviving cluster mutants <2026-12-21-mutants.rst>`_
 - `Clean-checkout build of the base revision at b122a52 <2026-12-21-clean-signoff.rst>`_
 - `North pins and global routing over slice 2 <2026-12-21-north-pins.rst>`_
+- `Clean-checkout build at c51482c, and the narrow slice <2026-12-22-clean-signoff.rst>`_

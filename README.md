@@ -19,34 +19,39 @@ corner), first in the base outline and then in an outline 7% narrower.
 ## Status
 
 The design at the current commit is **not signed off**. The slice is signed
-off; the rebuilt cluster passes every sign-off check but one, and the
-narrow revision is in progress.
+off in the base outline; the rebuilt cluster has not yet had a whole
+sign-off run at a clean checkout, and the narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
-  clean checkout of commit `b122a52` (run `2026-12-21-clean-signoff`), with
-  every figure equal to `runs/signoff.csv`. Its LEF and Liberty views are
-  committed under `views/` and compared by sign-off's `rebuilt` check.
-- `viu_cluster`, base revision, rebuilt (thirteen spine scan chains, the
-  rebuilt clock distribution): **SIGNOFF FAIL** in the same clean-checkout
-  run. 28 checks pass; `electrical` fails on six pins over the 320 ps slew
-  limit at SS (worst 345.5 ps), at the far ends of long buffered nets across
-  the spine. Setup is +19.4 ps at SS and hold +6.1 ps at FF, and every own
-  check passes (`runs/2026-12-21-clean-signoff.rst`). The ECO did not repair
-  slew. It now sizes up the drivers of nets over the SDC's slew limit: a
-  trial on that build's routed cluster left one pin over (322.4 ps, behind
-  a scan flip-flop whose larger sizes are on the don't-use list), with setup
-  +20.1 ps at SS and 0 router violations.
+  clean checkout of commit `c51482c` (run `2026-12-22-clean-signoff`), with
+  every figure equal to `runs/signoff.csv`, as in the clean checkout of
+  `b122a52` before it. Its LEF and Liberty views are committed under
+  `views/` and compared by sign-off's `rebuilt` check.
+- `viu_cluster`, base revision, in the same clean-checkout run: routed with
+  0 global-route overflow, but detailed routing left 3 M6 shorts where
+  spine nets drop vias into the 0.594 um band between the slice
+  abstract's M6 obstruction and the east edge of slice 3 and slice 7
+  (`runs/2026-12-22-clean-signoff.rst`). The ECO was running when this
+  commit was made; as committed it stops if its routing leaves a
+  violation. No cluster sign-off run exists for this build.
+- `viu_cluster`, the previous clean checkout (`b122a52`, north pins before
+  commit `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew
+  limit at SS, every other check and every own check passing
+  (`runs/2026-12-21-clean-signoff.rst`). The ECO now sizes up the drivers
+  of such nets, including scan flip-flops within their own family
+  (commits `2afc3cd`, `7b5177f`); that ECO has not yet run to the end on a
+  build.
 - `viu_cluster`, base revision, first clock tree and four spine chains:
   **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
   Most cluster figures in the table below are from that run.
-- Commit `6cd4e9d` moves the north pins (two at most in each global-routing
-  cell, three M7 tracks apart) in both outlines, so the base cluster must be
-  built again from its floorplan. Global-route probes of both outlines with
-  these pins end without overflow (`runs/2026-12-21-north-pins.rst`).
-- The narrow revision: the slice is routed in a scratch build with its scan
-  chains in the base order, and sign-off's frozen check and timing pass
-  there. The narrow cluster has been probed at global routing only. No
-  narrow sign-off run exists.
+- Narrow revision: the narrow slice was built in the same clean-checkout
+  run from the base netlist. Its whole `signoff run` passed 27 checks,
+  failed `rebuilt` only because that commit held no narrow views (they are
+  committed since `5fdb8e7`, and `rebuilt` then passes 4 of 4), and is
+  open on the locked `width_um` goal. Setup +21.3 ps at SS, hold +14.5 ps
+  at FF, 55.7% of the narrow core. The narrow cluster is placed with its
+  clock tree; a global-route probe of it ends without overflow at setup
+  +1.1 ps. It has not been routed.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -109,9 +114,9 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `d9486d8` with an empty HOME
-passed in 39 minutes, on a machine shared with the clean-checkout build.
-Later commits change only documents and run records.
+CI (`.ci/run`) on a clean clone of commit `5fdb8e7` with an empty HOME
+passed in 42 minutes, on a machine shared with the clean-checkout build. Later commits
+change only documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -120,12 +125,11 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the rebuilt cluster's slew at SS (six pins up to 25.5 ps over 320 ps in
-  the clean-checkout run, one pin 2.4 ps over after the ECO's new sizing),
-  and so a whole `make signoff` from a clean checkout with SIGNOFF PASS at
-  both levels;
-- the base cluster with the north pins of commit `6cd4e9d`, which has not
-  been built past the global-route probes;
+- the base cluster's 3 M6 shorts at the east edge of the east-column
+  slices, its ECO and its whole sign-off run, and so a whole `make signoff`
+  from a clean checkout with SIGNOFF PASS at both levels;
+- the slew at SS of the previous build (six pins up to 25.5 ps over
+  320 ps), which the new ECO sizing addresses and no build has yet shown;
 - the clock insertion delay (456 ps at SS against an aim of 400) and the
   hold buffers (1,327 from the tree stage and 970 from global routing in
   run `2026-12-21-clean-signoff`, against an aim of 1,000);
