@@ -107,11 +107,19 @@ proc block_bands {block} {
   return $bands
 }
 
-# Nets with a wire or via shape in one of the bands, on the band's layer
-proc band_nets {block bands} {
+# Nets with a wire or via shape in one of the bands, or within margin (in
+# database units) of one, on the band's layer
+# A first ECO that routed again only the nets with shapes inside the bands
+# held at 54 violations of every kind on M2 to M6 after 20 passes, against
+# 1 without the obstructions: a wire left beside a band is too close to its
+# new obstruction. On the routed base cluster 23 nets come within 0.1 um of
+# a band without entering it, and 104 more within 0.3 um.
+proc band_nets {block bands margin} {
   set by_layer [dict create]
   foreach band $bands {
-    dict lappend by_layer [[lindex $band 2] getName] [lrange $band 3 6]
+    lassign [lrange $band 3 6] x1 y1 x2 y2
+    dict lappend by_layer [[lindex $band 2] getName] \
+      [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
   }
   set nets {}
   set itr [odb::new_dbWirePathItr]
@@ -262,7 +270,7 @@ foreach band $bands {
   lassign $band inst_name side layer x1 y1 x2 y2
   odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
 }
-set band_reroute [band_nets $block $bands]
+set band_reroute [band_nets $block $bands [expr {round(0.3 * [$block getDbUnitsPerMicron])}]]
 set route_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
 set violation_nets [route_violation_nets $block $route_report]
 foreach net $violation_nets {
@@ -270,7 +278,7 @@ foreach net $violation_nets {
     lappend band_reroute $net
   }
 }
-puts "eco: [llength $bands] band obstructions, [llength $band_reroute] nets to route again for them\
+puts "eco: [llength $bands] band obstructions, [llength $band_reroute] nets within 0.3 um of them to route again\
   ([llength $violation_nets] named in [file tail $route_report])"
 
 log_cmd global_route -start_incremental
