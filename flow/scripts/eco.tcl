@@ -40,8 +40,16 @@ proc net_pins {net} {
 # shorts against the obstruction of slices 3 and 7 (a VIA67 dropped from M7
 # over the slice onto an M6 stub into the band), and an ECO routing on that
 # database kept one of them. block_bands returns each band, in the block's
-# coordinates, on each routing layer that the master obstructs, and stops
-# if a signal pin of the master lies in one.
+# coordinates, on each routing layer that the master obstructs and that runs
+# across the band (the horizontal layers in the west and east bands, the
+# vertical ones in the far-edge band), and stops if a signal pin of the
+# master lies in one. A layer that runs across a band can hold only stubs
+# and via landings there, beside the obstruction's edge. The layers that run
+# along a band keep it, because the vertical routes through the 4 um
+# channels between slices use those tracks: with every obstructed layer
+# closed in every band, two ECO routings held at 54 and 87 violations (26
+# and 76 of them shorts, on M2 to M7) after 20 and 12 passes, against 1
+# without the obstructions.
 proc block_bands {block} {
   set bands {}
   foreach inst [$block getInsts] {
@@ -74,6 +82,10 @@ proc block_bands {block} {
       foreach {side bx1 by1 bx2 by2} [list W 0 0 $x1 $height E $x2 0 $width $height \
                                           S $x1 0 $x2 $y1 N $x1 $y2 $x2 $height] {
         if {$bx2 <= $bx1 || $by2 <= $by1} {
+          continue
+        }
+        set across [expr {$side in {W E} ? "HORIZONTAL" : "VERTICAL"}]
+        if {[$layer getDirection] ne $across} {
           continue
         }
         foreach mterm [$master getMTerms] {
@@ -109,11 +121,7 @@ proc block_bands {block} {
 
 # Nets with a wire or via shape in one of the bands, or within margin (in
 # database units) of one, on the band's layer
-# A first ECO that routed again only the nets with shapes inside the bands
-# held at 54 violations of every kind on M2 to M6 after 20 passes, against
-# 1 without the obstructions: a wire left beside a band is too close to its
-# new obstruction. On the routed base cluster 23 nets come within 0.1 um of
-# a band without entering it, and 104 more within 0.3 um.
+# A wire left beside a band would stand too close to its new obstruction.
 proc band_nets {block bands margin} {
   set by_layer [dict create]
   foreach band $bands {
@@ -261,8 +269,8 @@ set old_area [rsz::design_area]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
 # Obstruct the free bands at the slices' edges
-# Each band is obstructed on the layers that the slice's abstract obstructs,
-# before the global router builds its grid, so that the nets routed again
+# Each band is obstructed on the layers that run across it, before the
+# global router builds its grid, so that the nets routed again
 # find no capacity there. The nets that have wires in a band, and those in
 # the route stage's violation report, are routed again below.
 set bands [block_bands $block]
