@@ -23,8 +23,10 @@ so that ``make signoff REVISIONS="base narrow"`` cannot run two of them at
 once.
 
 The base slice is signed off and reproduces the recorded slice to the
-digit. The base cluster was routed with 3 violations left, and its ECO was
-running when this record was written; the figures below stop there.
+digit. The base cluster was routed with 3 violations left. Four ECO
+routings on that database, three of them with a fix that was then taken
+out again, each left violations, and no cluster sign-off run exists for
+this build (section `ECO routings of the base cluster`_).
 
 Base slice
 ----------
@@ -120,13 +122,93 @@ routed again, or the same blockages with the wires of the shorted nets
 removed in the ECO, ahead of its detailed route. The ECO as committed stops
 when its routing leaves a violation.
 
-The ECO began at 10:03 UTC on this database. Its first lines were::
+ECO routings of the base cluster
+--------------------------------
+
+Every ECO below read the same routed database and sign-off's extraction of
+it, and began the same way::
 
    eco: before slow setup -33.5 ps, hold 12.5 ps
    eco: before fast setup 305.3 ps, hold -4.9 ps
    eco: before setup endpoints under 0: 18, hold endpoints under 0: 8
 
-It had not ended when this record was written.
+It sized 28 drivers for slew (three of them load-port scan flip-flops,
+SDFHx1 to SDFHx4, by commit ``7b5177f``), and repair then added 45 cells
+and resized 83 (+7.52 um2). The runs differ only in what they routed again
+around the slices' edges. Each was one ``make signoff`` (or, for the last,
+``make VARIANT=base cluster-eco``) in the same clone, fast-forwarded to the
+commit named, with the stages before the ECO taken from their stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - nets routed again
+     - router violations
+   * - ``c51482c``
+     - none
+     - 197
+     - 10,307 after the first pass, 2 and then 1 after 3,338 s; the ECO
+       stopped as it must and wrote ``6_eco-failed.odb``
+   * - ``d6d4137``
+     - every free band at each slice's edges obstructed on M1 to M6, the
+       layers that the abstract obstructs (144 obstructions), and the 122
+       nets with wires in a band or named in the route stage's report
+       routed again
+     - 314
+     - 10,307 after the first pass, 54 after 20 passes and unchanged for
+       the last 3; stopped by hand
+   * - ``1baf4bc``
+     - as before, with every net within 0.3 um of a band
+     - 418
+     - 10,484 after the first pass, 87 after about 12 passes (76 shorts on
+       M2 to M7); stopped by hand
+   * - ``f5cce37``
+     - the bands obstructed only on the layers that run across them (72
+       obstructions: M2, M4, M6 in the west and east bands, M1, M3, M5 in
+       the far-edge band), 190 nets
+     - 382
+     - 2,889 after the first pass, 77 after 11 passes (69 shorts, 67 of
+       them on M2, M4 and M6); stopped by hand
+   * - ``5f16c74``
+     - the obstructions taken out; the wires of the three nets in the
+       route stage's report destroyed and routed again
+     - see below
+     - see below
+
+The first ECO's last violation was the short of ``net14997``, the one
+shorted net whose wires it had not routed again; the other two nets had
+been routed again for their resized drivers and came out clean::
+
+   violation type: Short
+       srcs: net:net14997 inst:u_slice_7
+       bbox = (390.2610, 83.4560) - (390.3660, 83.4880) on Layer M6
+
+Read from its database, the net runs from ``place14998`` at the top of the
+spine on M7 over slice 7 at x = 390.288 um, drops by a VIA67 onto an M6
+stub from x = 390.272 to 390.508 um, and takes M5 down the free band to
+the store data register in the east strip. The VIA67's M6 end lies inside
+the obstruction, which ends at 390.366 um.
+
+The band obstructions were meant to take the free tracks out of the global
+router's capacity, so that no guide leads into a band. In each of the
+three runs with them, the router fell to about 100 violations within six
+passes and then stalled, far above the first ECO. The violations were
+not located, because the router writes its report only at the end, and
+all three runs were stopped before that. A count on the routed database
+showed 119 nets with wires inside the bands and 104 more within 0.3 um of
+one, mostly on the vertical layers of the 4 um channels between slices,
+so the obstructions took tracks that the channels use. With that not
+understood, the obstructions were taken out, and the ECO now routes again
+only what the route stage's report names, which is how it already treats
+a pin without access. That ECO was started at 18:45 UTC; its result is in
+the notes of the next record. The route stage itself still routes in the
+bands.
+
+The base slice's whole ``signoff run`` ran again with the ECOs of
+``d6d4137`` and ``f5cce37``, and gave SIGNOFF PASS with the same 29 checks
+and figures both times.
 
 Narrow slice
 ------------
@@ -240,5 +322,7 @@ Not run
 
 The cluster sign-off of either revision, the own checks of the cluster
 (scan shift, flat timing, floorplan targets of the cluster, the floorplan
-check) and ``make scalar-ports`` on this build were not reached before
-this record was written.
+check), ``make scalar-ports`` on this build and the narrow cluster's
+detailed routing were not reached. The narrow cluster's routing waits for
+the base ECO, since two cluster detailed routes do not fit in memory
+together and the base comes first.

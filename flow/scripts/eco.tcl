@@ -29,156 +29,14 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Free bands at the edges of a hardened block
-# The slice abstract obstructs M1 to M6 over x 0.54 to 94.014 um and y 0 to
-# 88.655 um of its 94.608 x 89.10 um outline (87.426 and 88.583 um in the
-# narrow outline), so bands of 0.54 um on the west, 0.594 um on the east and
-# 0.445 um on the far edge are open on those layers inside the slice's
-# outline. The global router counts their few tracks as capacity, and the
-# detailed router then puts wires and vias there beside the obstruction's
-# edge: the base cluster's route stage ended after 64 passes with 3 M6
-# shorts against the obstruction of slices 3 and 7 (a VIA67 dropped from M7
-# over the slice onto an M6 stub into the band), and an ECO routing on that
-# database kept one of them. block_bands returns each band, in the block's
-# coordinates, on each routing layer that the master obstructs and that runs
-# across the band (the horizontal layers in the west and east bands, the
-# vertical ones in the far-edge band), and stops if a signal pin of the
-# master lies in one. A layer that runs across a band can hold only stubs
-# and via landings there, beside the obstruction's edge. The layers that run
-# along a band keep it, because the vertical routes through the 4 um
-# channels between slices use those tracks: with every obstructed layer
-# closed in every band, two ECO routings held at 54 and 87 violations (26
-# and 76 of them shorts, on M2 to M7) after 20 and 12 passes, against 1
-# without the obstructions.
-proc block_bands {block} {
-  set bands {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      continue
-    }
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set obs [dict create]
-    foreach box [$master getObstructions] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-        continue
-      }
-      set name [$layer getName]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[dict exists $obs $name]} {
-        lassign [dict get $obs $name] x1 y1 x2 y2
-        set rect [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-      }
-      dict set obs $name $rect
-    }
-    lassign [$inst getLocation] ox oy
-    set orient [$inst getOrient]
-    dict for {name rect} $obs {
-      lassign $rect x1 y1 x2 y2
-      set layer [[ord::get_db_tech] findLayer $name]
-      foreach {side bx1 by1 bx2 by2} [list W 0 0 $x1 $height E $x2 0 $width $height \
-                                          S $x1 0 $x2 $y1 N $x1 $y2 $x2 $height] {
-        if {$bx2 <= $bx1 || $by2 <= $by1} {
-          continue
-        }
-        set across [expr {$side in {W E} ? "HORIZONTAL" : "VERTICAL"}]
-        if {[$layer getDirection] ne $across} {
-          continue
-        }
-        foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-          }
-          foreach mpin [$mterm getMPins] {
-            foreach pbox [$mpin getGeometry] {
-              if {[$pbox getTechLayer] eq $layer && [$pbox xMax] > $bx1 && [$pbox xMin] < $bx2
-                  && [$pbox yMax] > $by1 && [$pbox yMin] < $by2} {
-                error "eco: pin [$mterm getName] of [$master getName] lies in its $side band on $name"
-              }
-            }
-          }
-        }
-        switch $orient {
-          R0 { set rx1 $bx1; set rx2 $bx2; set ry1 $by1; set ry2 $by2 }
-          MX { set rx1 $bx1; set rx2 $bx2; set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}] }
-          MY { set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]; set ry1 $by1; set ry2 $by2 }
-          R180 {
-            set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]
-            set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}]
-          }
-          default { error "eco: [$inst getName] has orientation $orient" }
-        }
-        lappend bands [list [$inst getName] $side $layer [expr {$ox + $rx1}] [expr {$oy + $ry1}] \
-          [expr {$ox + $rx2}] [expr {$oy + $ry2}]]
-      }
-    }
-  }
-  return $bands
-}
-
-# Nets with a wire or via shape in one of the bands, or within margin (in
-# database units) of one, on the band's layer
-# A wire left beside a band would stand too close to its new obstruction.
-proc band_nets {block bands margin} {
-  set by_layer [dict create]
-  foreach band $bands {
-    lassign [lrange $band 3 6] x1 y1 x2 y2
-    dict lappend by_layer [[lindex $band 2] getName] \
-      [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  }
-  set nets {}
-  set itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set hit 0
-    $itr begin [$net getWire]
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-          set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach name $layers {
-          if {![dict exists $by_layer $name]} {
-            continue
-          }
-          foreach rect [dict get $by_layer $name] {
-            lassign $rect x1 y1 x2 y2
-            if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
-              set hit 1
-              break
-            }
-          }
-          if {$hit} {
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend nets $net
-    }
-  }
-  odb::delete_dbWirePathItr $itr
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-  return $nets
-}
-
 # Nets that the route stage's violation report names
+# The base cluster's route stage ended after 64 passes with 3 M6 shorts
+# between spine nets and the obstruction of slices 3 and 7: a VIA67 dropped
+# from M7 over the slice onto an M6 stub into the 0.594 um band that the
+# slice abstract leaves open at its east edge. An ECO on that database,
+# which routed none of the three nets again, repaired two of the shorts in
+# its passes and kept the third through every pass. Their wires are
+# destroyed as well, and routed again with the changed nets.
 proc route_violation_nets {block report} {
   if {![file exists $report]} {
     error "eco: the route stage's violation report $report is missing"
@@ -192,7 +50,9 @@ proc route_violation_nets {block report} {
         if {$net eq "NULL"} {
           error "eco: $report names net $name, which the database does not hold"
         }
-        lappend nets $net
+        if {![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
       }
     }
   }
@@ -268,27 +128,6 @@ set old_area [rsz::design_area]
 # after its routing, on the reduction tree's paths into the crossbar.
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
-# Obstruct the free bands at the slices' edges
-# Each band is obstructed on the layers that run across it, before the
-# global router builds its grid, so that the nets routed again
-# find no capacity there. The nets that have wires in a band, and those in
-# the route stage's violation report, are routed again below.
-set bands [block_bands $block]
-foreach band $bands {
-  lassign $band inst_name side layer x1 y1 x2 y2
-  odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-}
-set band_reroute [band_nets $block $bands [expr {round(0.3 * [$block getDbUnitsPerMicron])}]]
-set route_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
-set violation_nets [route_violation_nets $block $route_report]
-foreach net $violation_nets {
-  if {$net ni $band_reroute} {
-    lappend band_reroute $net
-  }
-}
-puts "eco: [llength $bands] band obstructions, [llength $band_reroute] nets within 0.3 um of them to route again\
-  ([llength $violation_nets] named in [file tail $route_report])"
-
 log_cmd global_route -start_incremental
 
 # Balance the clock on the routed parasitics
@@ -455,32 +294,24 @@ foreach net [$block getNets] {
     lappend changed_nets $net
   }
 }
-# The band nets keep their pins, so the global router would not route them
-# again: one pin of each is disconnected and connected again, which marks
-# the net for the incremental global route.
-foreach net $band_reroute {
-  if {$net ni $changed_nets} {
-    set iterm [lindex [$net getITerms] 0]
-    set bterm [lindex [$net getBTerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    } elseif {$bterm ne ""} {
-      $bterm disconnect
-      $bterm connect $net
-    } else {
-      error "eco: net [$net getName] has no pin to mark it for global routing"
-    }
-    lappend changed_nets $net
-  }
-}
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed_nets] nets to route again"
+set route_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
+set violation_nets [route_violation_nets $block $route_report]
+foreach net $violation_nets {
+  if {$net ni $changed_nets} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed_nets $net
+  }
+}
+puts "eco: [llength $changed_nets] nets to route again, [llength $violation_nets] of them named in [file tail $route_report]"
 
 # Route the changed nets
 # The clock nets lose their wide-spacing rule first. The router rips up
