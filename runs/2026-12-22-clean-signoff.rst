@@ -171,15 +171,17 @@ commit named, with the stages before the ECO taken from their stamps.
      - 382
      - 2,889 after the first pass, 77 after 11 passes (69 shorts, 67 of
        them on M2, M4 and M6); stopped by hand
-   * - ``5f16c74``
+   * - ``6a57018``
      - the obstructions taken out; the wires of the three nets in the
        route stage's report destroyed and routed again
-     - see below
-     - see below
+     - 200
+     - 2,322 after the first pass, 6 after five passes and unchanged to
+       the 49th (the last table read: 4 M6 shorts); still running when
+       this record was written
 
-The first ECO's last violation was the short of ``net14997``, the one
-shorted net whose wires it had not routed again; the other two nets had
-been routed again for their resized drivers and came out clean::
+The first ECO routed none of the three shorted nets again. Its passes
+repaired two of the shorts and kept the third, on ``net14997``, to the
+end::
 
    violation type: Short
        srcs: net:net14997 inst:u_slice_7
@@ -201,10 +203,10 @@ showed 119 nets with wires inside the bands and 104 more within 0.3 um of
 one, mostly on the vertical layers of the 4 um channels between slices,
 so the obstructions took tracks that the channels use. With that not
 understood, the obstructions were taken out, and the ECO now routes again
-only what the route stage's report names, which is how it already treats
-a pin without access. That ECO was started at 18:45 UTC; its result is in
-the notes of the next record. The route stage itself still routes in the
-bands.
+only what the route stage's report names (200 nets in all), which is how it already
+treats a pin without access. That ECO, started at 18:49 UTC, held at 6
+violations, M6 shorts, so routing the named nets again does not cure the
+cause either. The route stage itself still routes in the bands.
 
 The base slice's whole ``signoff run`` ran again with the ECOs of
 ``d6d4137`` and ``f5cce37``, and gave SIGNOFF PASS with the same 29 checks

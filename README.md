@@ -31,9 +31,15 @@ sign-off run at a clean checkout, and the narrow revision is in progress.
   0 global-route overflow, but detailed routing left 3 M6 shorts where
   spine nets drop vias into the 0.594 um band between the slice
   abstract's M6 obstruction and the east edge of slice 3 and slice 7
-  (`runs/2026-12-22-clean-signoff.rst`). The ECO was running when this
-  commit was made; as committed it stops if its routing leaves a
-  violation. No cluster sign-off run exists for this build.
+  (`runs/2026-12-22-clean-signoff.rst`). The ECO on it ended with 1 of
+  them left (and stopped, as it must). Three ECOs that obstructed the
+  free bands at the slices' edges stalled at 54 to 87 violations and were
+  stopped; the obstructions are out again, and the ECO now routes again
+  the nets named in the route stage's report (commit `6a57018`); that ECO
+  held at 6 violations (M6 shorts) for over 40 passes, so the cause, the
+  open band, is still to be fixed before routing. No cluster sign-off run exists for this build.
+  The base slice's whole sign-off ran twice more in these runs, with
+  SIGNOFF PASS and the same figures.
 - `viu_cluster`, the previous clean checkout (`b122a52`, north pins before
   commit `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew
   limit at SS, every other check and every own check passing
@@ -114,9 +120,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `5fdb8e7` with an empty HOME
-passed in 42 minutes, on a machine shared with the clean-checkout build. Later commits
-change only documents and run records.
+CI (`.ci/run`) on a clean clone of commit `1baf4bc` with an empty HOME
+passed in 37 minutes, on a machine shared with the ECO runs. Later commits
+change only the ECO script, which CI does not run, documents and run
+records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -125,9 +132,11 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the base cluster's 3 M6 shorts at the east edge of the east-column
-  slices, its ECO and its whole sign-off run, and so a whole `make signoff`
-  from a clean checkout with SIGNOFF PASS at both levels;
+- the base cluster's M6 shorts at the east edge of the east-column
+  slices (the slice abstract leaves a 0.594 um band open on M1 to M6
+  there, and the route stage still routes in it), its ECO and its whole
+  sign-off run, and so a whole `make signoff` from a clean checkout with
+  SIGNOFF PASS at both levels;
 - the slew at SS of the previous build (six pins up to 25.5 ps over
   320 ps), which the new ECO sizing addresses and no build has yet shown;
 - the clock insertion delay (456 ps at SS against an aim of 400) and the
