@@ -34,3 +34,104 @@ puts "cluster_route: signal layers $::env(MIN_ROUTING_LAYER)-M8 for global routi
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# Close the free bands at the slices' edges
+# The slice abstract obstructs M1 to M6 over x 0.54 to 94.014 um and y 0 to
+# 88.655 um of its 94.608 x 89.10 um outline (87.426 and 88.583 um in the
+# narrow outline), so bands of 0.54 um on the west, 0.594 um on the east and
+# 0.445 um on the far edge are open on those layers inside the slice's
+# outline. The global router counted their few tracks as capacity, and the
+# detailed router put vias and stubs there beside the obstruction's edge:
+# the base cluster's route stage of run 2026-12-22-clean-signoff ended
+# after 64 passes with 3 M6 shorts against the obstruction of slices 3 and
+# 7 (a VIA67 dropped from M7 over the slice onto an M6 stub into the east
+# band, whose M6 end reached the obstruction), and no ECO routing on that
+# database cleared them all. block_bands returns each band, in the block's
+# coordinates, on each routing layer that the master obstructs and that
+# runs across the band (the horizontal layers in the west and east bands,
+# the vertical ones in the far-edge band), and stops if a signal pin of the
+# master lies in one. A layer that runs across a band can hold only stubs
+# and via landings there, beside the obstruction's edge. The layers that
+# run along a band keep it: the vertical routes through the 4 um channels
+# between slices use those tracks. The obstructions are made here, before
+# the global router builds its grid, so that neither router finds capacity
+# there, and they stay in the database for the detailed router and the ECO.
+proc block_bands {block} {
+  set bands {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set obs [dict create]
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set name [$layer getName]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $obs $name]} {
+        lassign [dict get $obs $name] x1 y1 x2 y2
+        set rect [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+      dict set obs $name $rect
+    }
+    lassign [$inst getLocation] ox oy
+    set orient [$inst getOrient]
+    dict for {name rect} $obs {
+      lassign $rect x1 y1 x2 y2
+      set layer [[ord::get_db_tech] findLayer $name]
+      foreach {side bx1 by1 bx2 by2} [list W 0 0 $x1 $height E $x2 0 $width $height \
+                                          S $x1 0 $x2 $y1 N $x1 $y2 $x2 $height] {
+        if {$bx2 <= $bx1 || $by2 <= $by1} {
+          continue
+        }
+        set across [expr {$side in {W E} ? "HORIZONTAL" : "VERTICAL"}]
+        if {[$layer getDirection] ne $across} {
+          continue
+        }
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          foreach mpin [$mterm getMPins] {
+            foreach pbox [$mpin getGeometry] {
+              if {[$pbox getTechLayer] eq $layer && [$pbox xMax] > $bx1 && [$pbox xMin] < $bx2
+                  && [$pbox yMax] > $by1 && [$pbox yMin] < $by2} {
+                error "cluster_route: pin [$mterm getName] of [$master getName] lies in its $side band on $name"
+              }
+            }
+          }
+        }
+        switch $orient {
+          R0 { set rx1 $bx1; set rx2 $bx2; set ry1 $by1; set ry2 $by2 }
+          MX { set rx1 $bx1; set rx2 $bx2; set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}] }
+          MY { set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]; set ry1 $by1; set ry2 $by2 }
+          R180 {
+            set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]
+            set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}]
+          }
+          default { error "cluster_route: [$inst getName] has orientation $orient" }
+        }
+        lappend bands [list [$inst getName] $side $layer [expr {$ox + $rx1}] [expr {$oy + $ry1}] \
+          [expr {$ox + $rx2}] [expr {$oy + $ry2}]]
+      }
+    }
+  }
+  return $bands
+}
+
+set viu_bands [block_bands [ord::get_db_block]]
+foreach band $viu_bands {
+  lassign $band inst_name side layer x1 y1 x2 y2
+  odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
+}
+set viu_band_layers [dict create]
+foreach band $viu_bands {
+  dict incr viu_band_layers "[lindex $band 1] [[lindex $band 2] getName]"
+}
+puts "cluster_route: [llength $viu_bands] band obstructions at the slices' edges ([join [lsort [dict keys $viu_band_layers]] {, }])"
