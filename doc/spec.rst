@@ -177,6 +177,18 @@ Slices route on M1 to M6. The cluster routes on M1 to M7 and uses M7 alone
 over the slices. M8 and M9 carry power. The spine routes east to west on M2,
 M4 and M6.
 
+The slice's abstract obstructs M1 to M6 over all of its outline but three
+bands inside the edges: 0.54 um on the west, 0.594 um on the east and
+0.445 um on the far edge (0.54, 0.558 and 0.517 um in the narrow outline).
+Across a band a layer can hold only a stub or a via landing beside the
+obstruction's edge, and the base cluster's route stage of run
+``2026-12-22-clean-signoff`` ended with 3 M6 shorts of that kind at the
+east edge of slices 3 and 7. The cluster's route stage therefore obstructs
+each band, before global routing, on the layers that run across it (M2, M4
+and M6 in the west and east bands, M1, M3 and M5 in the far band). The
+layers that run along a band keep it, since the vertical routes through the
+4.032 um channels between slices use those tracks.
+
 
 Pipeline
 ========
