@@ -331,7 +331,9 @@ puts "eco: $released nets routed without their non-default rule from here"
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+# The router writes its report every five passes too, as in the route
+# stage, so that a routing that stalls can be read before it ends.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Route again after a pin without access
