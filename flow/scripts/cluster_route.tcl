@@ -46,16 +46,23 @@ set ::env(HOLD_SLACK_MARGIN) 15
 # after 64 passes with 3 M6 shorts against the obstruction of slices 3 and
 # 7 (a VIA67 dropped from M7 over the slice onto an M6 stub into the east
 # band, whose M6 end reached the obstruction), and no ECO routing on that
-# database cleared them all. block_bands returns each band, in the block's
-# coordinates, on each routing layer that the master obstructs and that
-# runs across the band (the horizontal layers in the west and east bands,
-# the vertical ones in the far-edge band), and stops if a signal pin of the
-# master lies in one. A layer that runs across a band can hold only stubs
-# and via landings there, beside the obstruction's edge. The layers that
-# run along a band keep it: the vertical routes through the 4 um channels
-# between slices use those tracks. The obstructions are made here, before
-# the global router builds its grid, so that neither router finds capacity
-# there, and they stay in the database for the detailed router and the ECO.
+# database cleared them all. block_bands returns each band beside the
+# obstruction, in the block's coordinates, on each routing layer that the
+# master obstructs and that runs across the band (the horizontal layers in
+# the west and east bands, the vertical ones in the far band), and stops
+# if a signal pin of the master lies in one. A layer that runs across a
+# band can hold only stubs and via landings there. The layers that run
+# along a band keep it, since the vertical routes of the 4 um channels
+# between slices use those tracks, and the bands stop at the obstruction's
+# corners: the spine's top rows are the cluster's most crowded, and the
+# global router takes some of their east-west nets up a channel, along the
+# far edges of the top row and down again, through those corners. In run
+# 2026-12-22-band-route, west and east bands that ran through the corners
+# left 5 edges in overflow after 30 extra passes of the global router, and
+# bands over all six layers left about 200 after two passes; these bands
+# left none. The obstructions are made here, before the global router
+# builds its grid, so that neither router finds capacity there, and they
+# stay in the database for the detailed router and the ECO.
 proc block_bands {block} {
   set bands {}
   foreach inst [$block getInsts] {
@@ -85,7 +92,7 @@ proc block_bands {block} {
     dict for {name rect} $obs {
       lassign $rect x1 y1 x2 y2
       set layer [[ord::get_db_tech] findLayer $name]
-      foreach {side bx1 by1 bx2 by2} [list W 0 0 $x1 $height E $x2 0 $width $height \
+      foreach {side bx1 by1 bx2 by2} [list W 0 $y1 $x1 $y2 E $x2 $y1 $width $y2 \
                                           S $x1 0 $x2 $y1 N $x1 $y2 $x2 $height] {
         if {$bx2 <= $bx1 || $by2 <= $by1} {
           continue
