@@ -185,9 +185,15 @@ obstruction's edge, and the base cluster's route stage of run
 ``2026-12-22-clean-signoff`` ended with 3 M6 shorts of that kind at the
 east edge of slices 3 and 7. The cluster's route stage therefore obstructs
 each band, before global routing, on the layers that run across it (M2, M4
-and M6 in the west and east bands, M1, M3 and M5 in the far band). The
-layers that run along a band keep it, since the vertical routes through the
-4.032 um channels between slices use those tracks.
+and M6 in the west and east bands, M1, M3 and M5 in the far band), along
+the obstruction's own length. The layers that run along a band keep it,
+since the vertical routes through the 4.032 um channels between slices use
+those tracks, and the corners beyond the obstruction's stay open: the
+spine's top rows are the most crowded part of the cluster, and the global
+router takes some of their east-west nets up a channel, along the far
+edges of the top row and down the next channel. Bands closed through the
+corners left the global router with 5 edges in overflow in run
+``2026-12-22-band-route``, and the stage failed.
 
 
 Pipeline
