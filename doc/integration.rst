@@ -92,11 +92,42 @@ Pins and the outline change
      - none
      - 0
 
+Pin coordinates by edge in each revision, read from the floorplans of run
+``2026-12-22-band-route`` (pin centres; x = 0 and y = 0 at the south-west
+corner of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - edge
+     - base, 407.7 x 250.56 um
+     - narrow, 379.161 x 250.56 um
+     - layers
+   * - west (244 pins)
+     - x = 0.1, y = 90.636 to 159.888 um; ``clk`` at y = 129.42 um
+     - the same
+     - M4 and M6 (``clk`` on M4)
+   * - east (1,042 pins)
+     - x = 407.6, y = 50.22 to 200.336 um
+     - x = 379.061, the same y
+     - M4 and M6
+   * - north (73 pins)
+     - y = 250.46, x = 180.944 to 208.848 um
+     - the same
+     - M7
+   * - south
+     - none
+     - none
+     -
+
+The two supply ports have their pins on M9 inside the die; see `Power`_.
+
 West, north and south pins have the same coordinates in both revisions, and
 none of them lies in the east 7% of the base outline. When the east edge
 moves, the east pins move with it. They keep their order along the edge and
-their y coordinates, and only their x coordinate changes, by 7% of the base
-width (26.6 um with the first estimate of 380 um). The order itself is
+their y coordinates, and only their x coordinate changes, by 28.539 um
+(7% of the base width of 407.7 um). The order itself is
 delivered with the hand-off. Route your side of the east interface in that
 order, so that the narrow revision needs only a shorter connection and no
 reordering.
