@@ -337,6 +337,42 @@ blank until a run reaches the stage that measures them.
      - 0
      -
      -
+   * - 2026-12-22-band-route
+     - viu_slice
+     - clean clone of ``001e422`` on a new machine, synthesis to GDS, ``signoff run``: SIGNOFF PASS, every figure as recorded
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-22-band-route
+     - viu_slice (narrow)
+     - same build, ``signoff run``: SIGNOFF OPEN, 29 passed, open on ``width_um`` only
+     - +21.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 26,625 cells
+   * - 2026-12-22-band-route
+     - viu_cluster
+     - same build; route stage of ``a94f784`` (edge bands closed through the corners): global routing failed, GRT-0116 after 30 extra passes
+     -
+     -
+     -
+     - 14 on 5 edges
+     -
+     -
+   * - 2026-12-22-band-route
+     - viu_cluster
+     - route stage again with ``a0a7e3e`` (bands stop at the corners); figures after global routing
+     - +3.6
+     - 0
+     - +15.0 (margin reached)
+     - 0
+     - 45 router violations after 9 passes, stage not finished
+     -
 
 RTL freeze
 ----------
@@ -363,3 +399,4 @@ Records
 - `Clean-checkout build of the base revision at b122a52 <2026-12-21-clean-signoff.rst>`_
 - `North pins and global routing over slice 2 <2026-12-21-north-pins.rst>`_
 - `Clean-checkout build at c51482c, and the narrow slice <2026-12-22-clean-signoff.rst>`_
+- `Cluster routing with the slices' edge bands obstructed <2026-12-22-band-route.rst>`_

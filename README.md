@@ -23,26 +23,30 @@ off in the base outline; the rebuilt cluster has not yet had a whole
 sign-off run at a clean checkout, and the narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
-  clean checkout of commit `c51482c` (run `2026-12-22-clean-signoff`), with
-  every figure equal to `runs/signoff.csv`, as in the clean checkout of
-  `b122a52` before it. Its LEF and Liberty views are committed under
-  `views/` and compared by sign-off's `rebuilt` check.
-- `viu_cluster`, base revision, in the same clean-checkout run: routed with
-  0 global-route overflow, but detailed routing left 3 M6 shorts where
-  spine nets drop vias into the 0.594 um band between the slice
-  abstract's M6 obstruction and the east edge of slice 3 and slice 7
-  (`runs/2026-12-22-clean-signoff.rst`). The ECO on it ended with 1 of
-  them left (and stopped, as it must). Three ECOs that obstructed the
-  free bands at the slices' edges stalled at 54 to 87 violations and were
-  stopped; the obstructions are out again, and the ECO now routes again
-  the nets named in the route stage's report (commit `6a57018`); that ECO
-  held at 6 violations (M6 shorts) for over 40 passes, so the cause, the
-  open band, is still to be fixed before routing. No cluster sign-off run exists for this build.
-  The base slice's whole sign-off ran twice more in these runs, with
-  SIGNOFF PASS and the same figures.
-- `viu_cluster`, the previous clean checkout (`b122a52`, north pins before
-  commit `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew
-  limit at SS, every other check and every own check passing
+  clean clone of `001e422` on a new machine, later fast-forwarded to
+  `a0a7e3e` for the cluster's route stage (run `2026-12-22-band-route`;
+  no commit between them touches the slice), with every figure equal to
+  `runs/signoff.csv`, as in the clean checkouts of `c51482c` and `b122a52`
+  before it. Its LEF and Liberty views are committed under `views/` and
+  compared by sign-off's `rebuilt` check.
+- `viu_cluster`, base revision: not signed off at the current commit. The
+  route stage of run `2026-12-22-clean-signoff` left 3 M6 shorts where vias
+  fell into the 0.594 um band between the slice abstract's obstruction and
+  the east edge of slices 3 and 7, and no ECO on that database cleared
+  them. The route stage now obstructs those bands before global routing,
+  on the layers that run across each band and stopping at the
+  obstruction's corners (commit `a0a7e3e`; a first version closed through
+  the corners and failed global routing with 5 edges in overflow). In run
+  `2026-12-22-band-route` global routing then ended with 0 overflow, setup
+  +3.6 ps after repair and 743 hold buffers. Detailed routing stood at 45 violations after 9 passes when this
+  commit was made, most of them shorts of cluster nets against the
+  new obstructions at the east edge of slices 3 and 7; that
+  stage had not finished. The ECO, the
+  cluster's sign-off and its own checks have not run on this build
+  (`runs/2026-12-22-band-route.rst`).
+- `viu_cluster`, the clean checkout of `b122a52` (north pins before commit
+  `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew limit at
+  SS, every other check and every own check passing
   (`runs/2026-12-21-clean-signoff.rst`). The ECO now sizes up the drivers
   of such nets, including scan flip-flops within their own family
   (commits `2afc3cd`, `7b5177f`); that ECO has not yet run to the end on a
@@ -50,14 +54,15 @@ sign-off run at a clean checkout, and the narrow revision is in progress.
 - `viu_cluster`, base revision, first clock tree and four spine chains:
   **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
   Most cluster figures in the table below are from that run.
-- Narrow revision: the narrow slice was built in the same clean-checkout
-  run from the base netlist. Its whole `signoff run` passed 27 checks,
-  failed `rebuilt` only because that commit held no narrow views (they are
-  committed since `5fdb8e7`, and `rebuilt` then passes 4 of 4), and is
-  open on the locked `width_um` goal. Setup +21.3 ps at SS, hold +14.5 ps
-  at FF, 55.7% of the narrow core. The narrow cluster is placed with its
-  clock tree; a global-route probe of it ends without overflow at setup
-  +1.1 ps. It has not been routed.
+- Narrow revision: the narrow slice, laid out again from the base netlist
+  in run `2026-12-22-band-route`, gives **SIGNOFF OPEN** with 29 checks
+  passed, `rebuilt` and `frozen` among them, and every figure equal to
+  `runs/signoff.csv`; it is open only on the locked `width_um` goal, which
+  sign-off does not measure (`signoff/pending`). Setup +21.3 ps at SS, hold
+  +14.5 ps at FF, 55.7% of the narrow core. The narrow cluster is placed
+  with its clock tree; a global-route probe of it with the band
+  obstructions ends without overflow. It has not been routed: its route
+  stage waits for the base cluster's.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
