@@ -125,10 +125,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `1baf4bc` with an empty HOME
-passed in 37 minutes, on a machine shared with the ECO runs. Later commits
-change only the ECO script, which CI does not run, documents and run
-records.
+CI (`.ci/run`) on a clean clone of commit `01ebc50` with an empty HOME
+passed in 34 minutes, on a machine shared with the cluster's routing.
+Later commits change only the cluster's route hook, which CI does not run,
+documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
