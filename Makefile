@@ -6,6 +6,10 @@ VARIANT ?= base
 # An ECO variant (NAME_eco) keeps the outline of the variant it came from.
 OUTLINE = $(patsubst %_eco,%,$(VARIANT))
 SIGNOFF_CORES ?= 4
+# The slice runs at a thread count of its own, so that a cluster build on
+# more threads still repeats the slice whose views are committed: a routed
+# result repeats exactly only at a fixed thread count.
+SLICE_CORES ?= $(NUM_CORES)
 
 export TMPDIR ?= /tmp
 
@@ -18,7 +22,7 @@ RESULTS = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(or $(2),$(VARIANT)) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(if $(filter viu_slice,$(1)),$(SLICE_CORES),$(NUM_CORES)) FLOW_VARIANT=$(or $(2),$(VARIANT)) DONT_USE_CELLS='$(DONT_USE)' \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(1)
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
@@ -165,7 +169,7 @@ export SLICE_VARIANT = $(if $(filter eco,$(SLICE_FROM)),$(VARIANT)_eco,$(VARIANT
 
 slice-abstract: slice-$(SLICE_FROM)
 	$(STAGE) slice-abstract-$(SLICE_FROM)-$(VARIANT) build/stamps/slice-$(SLICE_FROM)-$(VARIANT).sha flow/scripts/slice_abstract.sh -- \
-		bash flow/scripts/slice_abstract.sh $(SLICE_VARIANT) $(SLICE_STEM_$(SLICE_FROM))
+		env NUM_CORES=$(SLICE_CORES) bash flow/scripts/slice_abstract.sh $(SLICE_VARIANT) $(SLICE_STEM_$(SLICE_FROM))
 
 # Cluster stages
 CLUSTER_FLOORPLAN_HOOKS := $(addprefix $(SCRIPTS)/,cluster_pins.tcl post_floorplan.tcl scan_replace.tcl outline_report.tcl cluster_macros.tcl cluster_regions.tcl cluster_pdn.tcl)
