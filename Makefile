@@ -318,7 +318,8 @@ floorplan-targets:
 # check counts each slice with the power of the slice's own run only if that
 # run's report exists when the cluster's run starts, and takes Liberty alone
 # otherwise (9.3 mW for the cluster against 291 mW). A revision other than
-# base also waits for the base databases that its frozen check reads. Every
+# base also waits for the base databases that its frozen check reads. The
+# project's checks (own-checks) run beside the cluster's sign-off run. Every
 # command runs even when another fails, the target fails if any of them did,
 # and each log is kept in build/signoff/logs. SIGNOFF_FLAGS takes --record
 # after a change that moves the recorded figures, or --release.
@@ -339,12 +340,14 @@ revision:
 	cluster=0; $(MAKE) --no-print-directory cluster-eco cluster-handoff || { status=1; cluster=1; }; \
 	$(call BASE_START,cluster-eco) || { status=1; cluster=1; }; \
 	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice-$(SLICE_VARIANT).log; \
+	$(MAKE) --no-print-directory own-checks >build/signoff/logs/own-checks-$(VARIANT).log 2>&1 & own=$$!; \
 	if [ $$cluster -eq 0 ]; then \
 		$(SIGNOFF_RUN) signoff/viu_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) \
 			-D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
 			>build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log 2>&1 || status=1; \
 		tail -n 3 build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log; \
 	else echo "signoff: viu_cluster $(CLUSTER_VARIANT) not signed off, its flow failed"; fi; \
+	wait $$own && echo "own-checks: $(VARIANT) passed" || { echo "own-checks: $(VARIANT) failed"; status=1; }; \
 	exit $$status
 
 # Project checks of one revision
@@ -356,7 +359,8 @@ own-checks:
 	$(MAKE) --no-print-directory check-floorplan-cluster || status=1; \
 	exit $$status
 
-# Every revision side by side, then the project's checks of each
+# Every revision side by side; each runs the project's checks beside its
+# cluster's sign-off run, and their logs are shown here.
 signoff:
 	mkdir -p build/signoff/logs
 	status=0; pids=; \
@@ -367,7 +371,8 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do \
 		grep -h '^SIGNOFF' build/signoff/logs/revision-$$revision.log || { echo "signoff: revision $$revision gave no verdict"; status=1; }; \
-		$(MAKE) --no-print-directory VARIANT=$$revision own-checks || status=1; \
+		cat build/signoff/logs/own-checks-$$revision.log || status=1; \
+		grep -h '^own-checks:' build/signoff/logs/revision-$$revision.log || { echo "own-checks: revision $$revision gave no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
