@@ -195,6 +195,18 @@ edges of the top row and down the next channel. Bands closed through the
 corners left the global router with 5 edges in overflow in run
 ``2026-12-22-band-route``, and the stage failed.
 
+A band whose edge faces standard-cell rows, which is the east band of
+slices 3 and 7 beside the east port strip, is closed on every layer M1 to
+M6. The strip's nets turn all along that edge, and a net that runs along
+the band on M3 or M5 can turn there only onto an obstructed layer. With
+only the crossing layers closed, the detailed router of run
+``2026-12-22-band-route`` left 59 of its 62 violations after the fifth
+pass in those two bands, within 19 um of the slices' spine-side corners,
+56 of them against the M2, M4 and M6 obstructions. The strip keeps the
+2.016 um of row halo beside the edge for such nets. The bands that face
+the channels have no rows beside them, since the row halo covers the
+channel.
+
 
 Pipeline
 ========

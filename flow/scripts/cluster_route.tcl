@@ -63,7 +63,26 @@ set ::env(HOLD_SLACK_MARGIN) 15
 # left none. The obstructions are made here, before the global router
 # builds its grid, so that neither router finds capacity there, and they
 # stay in the database for the detailed router and the ECO.
+# A band whose edge faces standard-cell rows (the east edge of the east
+# column, beside the east port strip) is closed on every layer that the
+# master obstructs. The strip's nets turn all along that edge, and a net
+# that ran along the band on M3 or M5 could only turn onto an obstructed
+# layer: with the along-layers open there, the base cluster's route stage of
+# run 2026-12-22-band-route still stood at 45 violations after 9 passes,
+# 59 of the 62 after the fifth pass in the east bands of slices 3 and 7
+# within 19 um of their spine-side corners, 56 of them shorts or spacing
+# faults against the M2, M4 and M6 obstructions there. The strip keeps the
+# row halo's tracks beside the edge, so the band's few tracks are not
+# missed. The bands that face the 4 um channels have no rows beside them
+# (the row halo covers the channel) and keep the along-layers open.
 proc block_bands {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    lappend rows [list [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]]
+  }
   set bands {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -98,7 +117,44 @@ proc block_bands {block} {
           continue
         }
         set across [expr {$side in {W E} ? "HORIZONTAL" : "VERTICAL"}]
-        if {[$layer getDirection] ne $across} {
+        switch $orient {
+          R0 { set rx1 $bx1; set rx2 $bx2; set ry1 $by1; set ry2 $by2 }
+          MX { set rx1 $bx1; set rx2 $bx2; set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}] }
+          MY { set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]; set ry1 $by1; set ry2 $by2 }
+          R180 {
+            set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]
+            set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}]
+          }
+          default { error "cluster_route: [$inst getName] has orientation $orient" }
+        }
+        set cx1 [expr {$ox + $rx1}]
+        set cy1 [expr {$oy + $ry1}]
+        set cx2 [expr {$ox + $rx2}]
+        set cy2 [expr {$oy + $ry2}]
+        # The region beside the band, outside the slice's outline
+        if {$side in {W E}} {
+          if {$rx1 == 0} {
+            set outside [list [expr {$cx1 - $reach}] $cy1 $cx1 $cy2]
+          } else {
+            set outside [list $cx2 $cy1 [expr {$cx2 + $reach}] $cy2]
+          }
+        } else {
+          if {$ry1 == 0} {
+            set outside [list $cx1 [expr {$cy1 - $reach}] $cx2 $cy1]
+          } else {
+            set outside [list $cx1 $cy2 $cx2 [expr {$cy2 + $reach}]]
+          }
+        }
+        lassign $outside qx1 qy1 qx2 qy2
+        set faces_rows 0
+        foreach rbox $rows {
+          lassign $rbox sx1 sy1 sx2 sy2
+          if {$sx2 > $qx1 && $sx1 < $qx2 && $sy2 > $qy1 && $sy1 < $qy2} {
+            set faces_rows 1
+            break
+          }
+        }
+        if {[$layer getDirection] ne $across && !$faces_rows} {
           continue
         }
         foreach mterm [$master getMTerms] {
@@ -114,18 +170,7 @@ proc block_bands {block} {
             }
           }
         }
-        switch $orient {
-          R0 { set rx1 $bx1; set rx2 $bx2; set ry1 $by1; set ry2 $by2 }
-          MX { set rx1 $bx1; set rx2 $bx2; set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}] }
-          MY { set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]; set ry1 $by1; set ry2 $by2 }
-          R180 {
-            set rx1 [expr {$width - $bx2}]; set rx2 [expr {$width - $bx1}]
-            set ry1 [expr {$height - $by2}]; set ry2 [expr {$height - $by1}]
-          }
-          default { error "cluster_route: [$inst getName] has orientation $orient" }
-        }
-        lappend bands [list [$inst getName] $side $layer [expr {$ox + $rx1}] [expr {$oy + $ry1}] \
-          [expr {$ox + $rx2}] [expr {$oy + $ry2}]]
+        lappend bands [list [$inst getName] $side $layer $cx1 $cy1 $cx2 $cy2 $faces_rows]
       }
     }
   }
@@ -138,7 +183,14 @@ foreach band $viu_bands {
   odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
 }
 set viu_band_layers [dict create]
+set viu_row_bands [dict create]
 foreach band $viu_bands {
   dict incr viu_band_layers "[lindex $band 1] [[lindex $band 2] getName]"
+  if {[lindex $band 7]} {
+    dict lappend viu_row_bands "[lindex $band 0] [lindex $band 1]" [[lindex $band 2] getName]
+  }
 }
 puts "cluster_route: [llength $viu_bands] band obstructions at the slices' edges ([join [lsort [dict keys $viu_band_layers]] {, }])"
+dict for {key layers} $viu_row_bands {
+  puts "cluster_route: band $key faces cell rows, closed on [join $layers {, }]"
+}
