@@ -77,7 +77,10 @@ set ::env(HOLD_SLACK_MARGIN) 15
 # (the row halo covers the channel) and keep the along-layers open.
 proc block_bands {block} {
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
+  # Rows are looked for within 3 um of a band's edge: beyond the 2.016 um
+  # row halo of the east strip, inside the 4.032 um channels, which hold
+  # no rows.
+  set reach [expr {round(3.0 * $dbu)}]
   set rows {}
   foreach row [$block getRows] {
     set rbox [$row getBBox]
