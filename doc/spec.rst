@@ -205,7 +205,18 @@ pass in those two bands, within 19 um of the slices' spine-side corners,
 56 of them against the M2, M4 and M6 obstructions. The strip keeps the
 2.016 um of row halo beside the edge for such nets. The bands that face
 the channels have no rows beside them, since the row halo covers the
-channel.
+channel. Over a band that faces rows, M7 is obstructed as well, from the
+band's inner edge to half an M7 pitch (0.032 um) beyond the slice's edge,
+which closes the M7 tracks over the band and the first one outside the
+edge. M7 is the only layer over the slices, and nets from the
+crowded corner between the spine and the strip climbed to it at the edge.
+With M7 open there, the route stage of run ``2026-12-23-east-band``
+ended with one fault (counted twice): the M6 landing of a VIA67 on the
+first M7 track outside slice 7 lay 5 nm from the band's M6 obstruction,
+against 40 nm of end-of-line spacing. Its ECO routing ended with the
+same net's M6 inside the band (x = 390.901 to 390.960 um), a short
+against the obstruction. With those tracks closed, the nearest open M7
+track lies 96 nm beyond the slice's edge.
 
 
 Pipeline

@@ -73,8 +73,18 @@ set ::env(HOLD_SLACK_MARGIN) 15
 # within 19 um of their spine-side corners, 56 of them shorts or spacing
 # faults against the M2, M4 and M6 obstructions there. The strip keeps the
 # row halo's tracks beside the edge, so the band's few tracks are not
-# missed. The bands that face the 4 um channels have no rows beside them
-# (the row halo covers the channel) and keep the along-layers open.
+# missed.
+# Over a band that faces rows, M7 is obstructed too, from the band's inner
+# edge to half an M7 pitch beyond the slice's edge. M7 is the one layer
+# over the slices, and nets from the crowded corner between the spine and
+# the strip climbed to it at the slice's edge: run 2026-12-23-east-band
+# ended its route stage with one fault, counted twice, of a VIA67 on the
+# first M7 track outside slice 7 (x = 390.992 um) whose M6 landing ended
+# 5 nm from the band's M6 obstruction, against 40 nm of end-of-line
+# spacing, and its ECO routing ended with the same net's M6 inside the
+# band (x = 390.901 to 390.960 um), a short against the obstruction. With
+# the M7 tracks over the band and the first one outside the edge closed,
+# the nearest open M7 track lies 96 nm beyond the slice's edge.
 proc block_bands {block} {
   set dbu [$block getDbUnitsPerMicron]
   # Rows are looked for within 3 um of a band's edge: beyond the 2.016 um
@@ -137,14 +147,18 @@ proc block_bands {block} {
         # The region beside the band, outside the slice's outline
         if {$side in {W E}} {
           if {$rx1 == 0} {
+            set outward W
             set outside [list [expr {$cx1 - $reach}] $cy1 $cx1 $cy2]
           } else {
+            set outward E
             set outside [list $cx2 $cy1 [expr {$cx2 + $reach}] $cy2]
           }
         } else {
           if {$ry1 == 0} {
+            set outward S
             set outside [list $cx1 [expr {$cy1 - $reach}] $cx2 $cy1]
           } else {
+            set outward N
             set outside [list $cx1 $cy2 $cx2 [expr {$cy2 + $reach}]]
           }
         }
@@ -173,7 +187,7 @@ proc block_bands {block} {
             }
           }
         }
-        lappend bands [list [$inst getName] $side $layer $cx1 $cy1 $cx2 $cy2 $faces_rows]
+        lappend bands [list [$inst getName] $side $layer $cx1 $cy1 $cx2 $cy2 $faces_rows $outward]
       }
     }
   }
@@ -184,6 +198,28 @@ set viu_bands [block_bands [ord::get_db_block]]
 foreach band $viu_bands {
   lassign $band inst_name side layer x1 y1 x2 y2
   odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
+}
+
+# M7 over each west or east band that faces rows
+set viu_m7 [[ord::get_db_tech] findLayer M7]
+set viu_m7_half [expr {[$viu_m7 getPitch] / 2}]
+set viu_m7_bands [dict create]
+foreach band $viu_bands {
+  lassign $band inst_name side layer x1 y1 x2 y2 faces_rows outward
+  if {$faces_rows && $outward in {W E}} {
+    switch $outward {
+      W { set x1 [expr {$x1 - $viu_m7_half}] }
+      E { set x2 [expr {$x2 + $viu_m7_half}] }
+    }
+    dict set viu_m7_bands "$inst_name $side" [list $x1 $y1 $x2 $y2]
+  }
+}
+dict for {key rect} $viu_m7_bands {
+  odb::dbObstruction_create [ord::get_db_block] $viu_m7 {*}$rect
+  lassign $rect x1 y1 x2 y2
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "cluster_route: band %s, M7 obstructed over x %.3f to %.3f um" $key \
+    [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
 }
 set viu_band_layers [dict create]
 set viu_row_bands [dict create]
