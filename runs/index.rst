@@ -373,6 +373,33 @@ blank until a run reaches the stage that measures them.
      - 0
      - 45 router violations after 9 passes, stage not finished
      -
+   * - 2026-12-23-east-band
+     - viu_slice
+     - clean clone of ``d644e43`` (restarted at ``b795ea1``) on a new machine, synthesis to GDS at 10 threads, ``signoff run``: SIGNOFF PASS, every figure as recorded
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-23-east-band
+     - viu_cluster
+     - same build at 14 threads, route stage of ``5d0fae0`` (the east column's edge band closed on M1-M6); figures after global routing
+     - +5.4
+     - 0
+     - +15.0 (margin reached)
+     - 0
+     - 2 router violations after 49 passes, one M6 fault counted twice
+     -
+   * - 2026-12-23-east-band
+     - viu_cluster
+     - ECO on sign-off's extraction: stopped with 1 violation left (the same net, M6 inside the band)
+     - -62.1 before
+     - -557 (flow, before)
+     - +11.5 SS, -3.9 FF before
+     -
+     - 1 router violation
+     - +46 cells, 89 resized
 
 RTL freeze
 ----------
@@ -400,3 +427,4 @@ Records
 - `North pins and global routing over slice 2 <2026-12-21-north-pins.rst>`_
 - `Clean-checkout build at c51482c, and the narrow slice <2026-12-22-clean-signoff.rst>`_
 - `Cluster routing with the slices' edge bands obstructed <2026-12-22-band-route.rst>`_
+- `Cluster routing with the east column's edge band closed <2026-12-23-east-band.rst>`_

@@ -23,27 +23,24 @@ off in the base outline; the rebuilt cluster has not yet had a whole
 sign-off run at a clean checkout, and the narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
-  clean clone of `001e422` on a new machine, later fast-forwarded to
-  `a0a7e3e` for the cluster's route stage (run `2026-12-22-band-route`;
-  no commit between them touches the slice), with every figure equal to
-  `runs/signoff.csv`, as in the clean checkouts of `c51482c` and `b122a52`
-  before it. Its LEF and Liberty views are committed under `views/` and
-  compared by sign-off's `rebuilt` check.
+  clean clone of `d644e43` on a new machine, restarted at `b795ea1` (run
+  `2026-12-23-east-band`; no commit between them and the current one
+  touches the slice), with every figure equal to `runs/signoff.csv`, as
+  in runs `2026-12-22-band-route` and the clean checkouts of `c51482c` and
+  `b122a52` before it. Its LEF and Liberty views are committed under
+  `views/` and compared by sign-off's `rebuilt` check.
 - `viu_cluster`, base revision: not signed off at the current commit. The
-  route stage of run `2026-12-22-clean-signoff` left 3 M6 shorts where vias
-  fell into the 0.594 um band between the slice abstract's obstruction and
-  the east edge of slices 3 and 7, and no ECO on that database cleared
-  them. The route stage now obstructs those bands before global routing,
-  on the layers that run across each band and stopping at the
-  obstruction's corners (commit `a0a7e3e`; a first version closed through
-  the corners and failed global routing with 5 edges in overflow). In run
-  `2026-12-22-band-route` global routing then ended with 0 overflow, setup
-  +3.6 ps after repair and 743 hold buffers. Detailed routing stood at 45 violations after 9 passes when this
-  commit was made, most of them shorts of cluster nets against the
-  new obstructions at the east edge of slices 3 and 7; that
-  stage had not finished. The ECO, the
-  cluster's sign-off and its own checks have not run on this build
-  (`runs/2026-12-22-band-route.rst`).
+  route stage obstructs the free bands between the slice abstract's
+  obstruction and the slices' edges before global routing (commits
+  `a0a7e3e`, `292f6d4`), and in run `2026-12-23-east-band` it ended with
+  0 global-route overflow, setup +5.4 ps after repair, and 2 detailed-route
+  violations after 49 passes: one M6 fault, counted twice, of one net that
+  climbed to M7 at the east edge of slice 7, next to the spine. The ECO
+  routed that net again and stopped with 1 violation of the same net, so
+  the cluster's sign-off and its own checks on the cluster did not run.
+  Commit `62d2b29` closes M7 over that band and its first track outside
+  the edge; it has not yet been through routing
+  (`runs/2026-12-23-east-band.rst`).
 - `viu_cluster`, the clean checkout of `b122a52` (north pins before commit
   `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew limit at
   SS, every other check and every own check passing
@@ -125,10 +122,11 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `01ebc50` with an empty HOME
-passed in 34 minutes, on a machine shared with the cluster's routing.
-Later commits change only the cluster's route hook, which CI does not run,
-documents and run records.
+CI (`.ci/run`) on a clean clone of commit `205a658` (the tree of
+`292f6d4`) with an empty HOME passed in 41 minutes on five cores, beside
+the slice's stages of run `2026-12-23-east-band`. Later commits change
+only the cluster's route hook, which CI does not run, documents and run
+records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -137,16 +135,21 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the base cluster's M6 shorts at the east edge of the east-column
-  slices (the slice abstract leaves a 0.594 um band open on M1 to M6
-  there, and the route stage still routes in it), its ECO and its whole
-  sign-off run, and so a whole `make signoff` from a clean checkout with
-  SIGNOFF PASS at both levels;
+- the base cluster's last routing fault at the east edge of slice 7 (a
+  net that climbs to M7 beside the slice's edge and lands its VIA67 too
+  close to the band's M6 obstruction, run `2026-12-23-east-band`), for
+  which commit `62d2b29` is not yet routed; then the cluster's ECO and
+  its whole sign-off run, and so a whole `make signoff` from a clean
+  checkout with SIGNOFF PASS at both levels. From an empty build folder
+  that run took 4 h 50 min up to the ECO's end on this machine, and the
+  cluster's sign-off adds about an hour;
 - the slew at SS of the previous build (six pins up to 25.5 ps over
-  320 ps), which the new ECO sizing addresses and no build has yet shown;
+  320 ps), which the new ECO sizing addresses (it sized up 39 drivers in
+  run `2026-12-23-east-band`) and no sign-off run has yet shown;
 - the clock insertion delay (456 ps at SS against an aim of 400) and the
   hold buffers (1,327 from the tree stage and 970 from global routing in
-  run `2026-12-21-clean-signoff`, against an aim of 1,000);
+  run `2026-12-21-clean-signoff`, 1,317 and 1,082 in run
+  `2026-12-23-east-band`, against an aim of 1,000);
 - the narrow revision at both levels, its hand-off views and the release;
 - the two rows of `signoff/pending`: the locked narrow limits bound a
   figure named `width_um`, which sign-off does not measure (it reports
