@@ -215,7 +215,10 @@ the band's inner edge to half an M7 pitch beyond the slice's edge
 (x = 390.366 to 390.992 um), which closes the M7 tracks over the band and
 the first one outside it; the nearest open M7 track is then 96 nm beyond
 the edge. A probe of the floorplan database printed the two M7
-obstructions. It has not been through global or detailed routing.
+obstructions. In the route stage's database, ``net16092`` is the only net
+with M7 wire over that span of either band, so the change takes capacity
+from no other routed net. It has not been through global or detailed
+routing.
 
 A first version of that change (not committed) stopped M2, M4 and M6 one
 pitch short of the slice's edge instead. A detailed-routing probe of the
