@@ -217,8 +217,12 @@ the first one outside it; the nearest open M7 track is then 96 nm beyond
 the edge. A probe of the floorplan database printed the two M7
 obstructions. In the route stage's database, ``net16092`` is the only net
 with M7 wire over that span of either band, so the change takes capacity
-from no other routed net. It has not been through global or detailed
-routing.
+from no other routed net. It has not been through a route stage. A
+detailed-routing probe of the ECO's database with these obstructions in
+place (the band obstructions replaced, the router run again on 14
+threads) counted 2 violations after its first pass, with the ECO's fault
+already in the database; it was still in its second pass when this
+record was written, and it ends with the session.
 
 A first version of that change (not committed) stopped M2, M4 and M6 one
 pitch short of the slice's edge instead. A detailed-routing probe of the
