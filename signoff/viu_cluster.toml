@@ -62,3 +62,26 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset from the core, released through the two-flop synchronizer"
+
+# Committed abstract and east pin order
+# The LEF, the Liberty of each corner and the east pin order that the core
+# reads are committed under views/ and must equal what make handoff writes.
+[[rebuilt]]
+committed = "views/viu_cluster-$outline.lef"
+built = "build/handoff/viu_cluster-$outline/viu_cluster.lef"
+
+[[rebuilt]]
+committed = "views/viu_cluster-${outline}_slow.lib"
+built = "build/handoff/viu_cluster-$outline/viu_cluster_slow.lib"
+
+[[rebuilt]]
+committed = "views/viu_cluster-${outline}_typical.lib"
+built = "build/handoff/viu_cluster-$outline/viu_cluster_typical.lib"
+
+[[rebuilt]]
+committed = "views/viu_cluster-${outline}_fast.lib"
+built = "build/handoff/viu_cluster-$outline/viu_cluster_fast.lib"
+
+[[rebuilt]]
+committed = "views/viu_cluster-${outline}_east_pins.csv"
+built = "build/handoff/viu_cluster-$outline/viu_cluster_east_pins.csv"
