@@ -244,6 +244,69 @@ foreach round {1 2} {
 }
 puts "eco: $sized drivers sized up for slew"
 
+# Bring early port registers back within the port-skew bound
+# Sign-off holds every register on a port path within 5% of the period of
+# their mean clock arrival. The tree builder can hang one of them on an upper
+# level of its leaf tree, a whole buffer level ahead of its group: in run
+# 2026-12-23-m7-band an issue-port register arrived 70.6 ps before the mean
+# at SS, against a bound of 55.6 ps. Such a register gets delay buffers in
+# front of its clock pin until it is within ECO_PORT_SKEW_MARGIN (ps) of the
+# bound. The arrivals are those of the first corner.
+source $::env(VIU_FLOW_SCRIPTS)/clock_procs.tcl
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rst_n|scan_)} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set cells [get_cells -quiet -of_objects [get_fanout -from $inputs -endpoints_only -flat]]
+  lappend cells {*}[get_cells -quiet -of_objects [get_fanin -to $outputs -startpoints_only -flat]]
+  set iterms {}
+  foreach inst [lsort -unique [lmap cell $cells {sta::sta_to_db_inst $cell}]] {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend iterms $clock_pin
+    }
+  }
+  return $iterms
+}
+
+set skew_margin [expr {[env_var_exists_and_non_empty ECO_PORT_SKEW_MARGIN] ? $::env(ECO_PORT_SKEW_MARGIN) : 15}]
+set skew_bound [expr {0.05 * [get_property [lindex [all_clocks] 0] period] - $skew_margin}]
+set port_pins [port_registers]
+viu_clock_update
+set port_mean [viu_clock_mean $port_pins]
+set delayed 0
+foreach iterm $port_pins {
+  set name [[$iterm getInst] getName]
+  set start [viu_clock_arrival $iterm]
+  for {set added 0} {$added < 4 && [viu_clock_arrival $iterm] < $port_mean - $skew_bound} {incr added} {
+    set upstream [get_nets -of_objects [viu_clock_pin $iterm]]
+    incr delayed
+    insert_buffer -load_pins [viu_clock_pin $iterm] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [viu_clock_location $iterm] -buffer_name clock_delay_port_$delayed -net_name clknet_delay_port_$delayed
+    est::estimate_parasitic_net $upstream
+    est::estimate_parasitic_net [sta::find_net clknet_delay_port_$delayed]
+    viu_clock_update
+  }
+  if {$added > 0} {
+    puts [format "eco: port register %s clocked %.1f ps after %d buffers, %.1f ps before, mean %.1f ps" \
+      $name [viu_clock_arrival $iterm] $added $start $port_mean]
+  }
+}
+puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers added, bound %.1f ps" \
+  [llength $port_pins] $port_mean $delayed $skew_bound]
+
 log_cmd repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_buffering -verbose
 
