@@ -169,17 +169,17 @@ not by the review. They are kept here with the same columns.
        which holds no rows, so neither the scalar port registers nor their
        port buffers can sit near the pins (detailed placement failed on the
        73 buffers).
-     - Each scalar port has its own BUFx2 port buffer, placed on the top
-       row of the spine below its pin, 91 to 99 um from it, and the port
-       registers sit in the north port fence, 100 to 115 um from their
-       pins. No buffer near the pins is needed, because the port meets its
-       610 ps output delay by at least 180 ps at SS and the pin slew stays
-       within 320 ps (274 ps at SS). The narrow revision is estimated to
-       keep at least 170 ps (*Sarlat-VIU design specification*, Scalar
-       result port).
-     - Sign-off of run 2026-12-20-cluster-eco-3: timing in mode ``func`` at
-       SS, TT and FF over the 73 output paths to ``scalar_*`` with the 8 fF
-       load, and the slew and capacitance checks after routing.
+     - Each scalar port has its own port buffer, placed on the top row of
+       the spine below its pin, 90 to 93 um from it, and the port registers
+       sit in the north port fence, 98 to 121 um from their pins. No buffer
+       near the pins is needed, because the port meets its 610 ps output
+       delay by at least 175 ps at SS and the pin slew stays within 320 ps
+       (252 ps at SS). The narrow revision is estimated to keep at least
+       166 ps (*Sarlat-VIU design specification*, Scalar result port).
+     - ``make scalar-ports`` on the base cluster of run 2026-12-23-m7-band
+       after its ECO, in mode ``func`` at SS, TT and FF over the 73 output
+       paths to ``scalar_*`` with the 8 fF load, with sign-off's
+       parasitics, and that run's sign-off.
    * - T3
      - low
      - The plan asks for scan chains within 10% of each other, but the
@@ -402,10 +402,14 @@ requirements and the plan alone.
        about 145 to 160 ps, depending on the reference (C5), not 180 ps,
        and the narrow estimate about 135 to 150 ps, not 170 ps. The TT and
        FF slacks fall by the offset at those corners.
-     - Open. The figures of the Scalar result port section are to be
-       taken again from the sign-off of the rebuilt cluster.
-     - Sign-off timing in mode func at SS, TT and FF over the 73 scalar
-       output paths of the rebuilt cluster.
+     - Fixed. The figures were taken again from the rebuilt cluster of
+       run 2026-12-23-m7-band, whose scalar port registers are clocked 22
+       to 25 ps after the reference register at SS. The worst slack is
+       175.5 ps at SS, 260.4 ps at TT and 303.8 ps at FF, and the narrow
+       estimate 166 ps at SS.
+     - ``make scalar-ports`` on the base cluster of run
+       2026-12-23-m7-band, in mode ``func`` at SS, TT and FF over the 73
+       scalar output paths.
    * - C9
      - low
      - The pin table still counts 73 ``scan_`` pins, the count for 36-bit

@@ -1350,28 +1350,28 @@ The 73 scalar result pins (``scalar_valid``, ``scalar_tag[7:0]`` and
 208.848 um, over the channel between slices 1 and 2 and beside it (see
 `Pins`_). The
 channel has no rows, so the port registers and the port buffers are placed
-in the spine. The figures in this section come from the signed-off base
-cluster of run 2026-12-20-cluster-eco-3, timed in mode ``func`` with
-sign-off's libraries, parasitics and constraints. Their slacks agree with
-sign-off's own within 0.01 ps. In that cluster the pins were on M5 and M7 in
-turn, at x = 193.98 to 197.44 um.
+in the spine. The figures in this section come from the base cluster of
+run 2026-12-23-m7-band after its ECO, timed in mode ``func`` with
+sign-off's libraries, parasitics and constraints by ``make scalar-ports``.
 
 The port registers lie in the north port fence at the top of the spine, at
-x = 189.5 to 209.5 um and y = 149.2 to 151.6 um, 100 to 115 um from their
+x = 182.0 to 209.9 um and y = 149.2 to 154.3 um, 98 to 121 um from their
 pins. Each register drives its pin through an inverter, in 42 of the 73
-paths a placement buffer, and two BUFx2 port buffers in series. The buffer
-that drives the pin is placed on the top row of the spine below its pin, at
-y = 159.2 to 160.2 um and at most 8.4 um to the side, 91 to 99 um from the
-pin. Its net is routed 91 to 108 um long (95 um on average) and carries 6
-to 27 fF of wire besides the 8 fF load. Almost all of it is one vertical
-run through the channel, on M5 for 41 nets, on M3 for 24 and on M7 for 8,
-with short M4 and M6 jogs at the ends.
+paths a placement buffer, and two port buffers in series. The port buffers
+are BUFx2 cells, except four pin drivers that the ECO sized up to BUFx6f
+for slew. The buffer that drives the pin is placed on the top row of the
+spine below its pin, at y = 159.4 to 160.3 um and at most 2.5 um to the
+side, 90 to 93 um from the pin. Its net is routed 90 to 112 um long (94 um
+on average). Almost all of it is one vertical run through the channel, on
+M7 for 45 nets, on M3 for 16 and on M5 for 12, with short M2, M4 and M6
+jogs at the ends.
 
 The table gives the output paths to the 73 pins, as ranges over the pins.
 The required time is the period plus the clock arrival at the reference
 register, less the 33 ps setup uncertainty and the 610 ps output delay. The
 delay per um is the wire delay of all 73 buffer-to-pin nets over their
-length. The worst pin is ``scalar_data[7]`` at every corner.
+length. The worst pin is ``scalar_data[2]`` at SS and TT and
+``scalar_data[9]`` at FF.
 
 .. list-table::
    :header-rows: 1
@@ -1382,87 +1382,91 @@ length. The worst pin is ``scalar_data[7]`` at every corner.
      - TT
      - FF
    * - clock arrival at the port registers
-     - 595 to 598
-     - 438 to 440
-     - 347 to 350
+     - 485 to 488
+     - 360 to 362
+     - 287 to 290
    * - clock arrival at the reference register
-     - 599
-     - 447
-     - 360
+     - 463
+     - 352
+     - 289
    * - clock to output (CLK to QN)
-     - 70 to 99
-     - 48 to 68
-     - 36 to 50
+     - 69 to 106
+     - 48 to 72
+     - 36 to 53
    * - inverter, placement buffer and first port buffer
-     - 44 to 83
-     - 30 to 57
-     - 21 to 41
-   * - port buffer that drives the pin
      - 38 to 90
-     - 21 to 50
-     - 14 to 29
+     - 26 to 60
+     - 19 to 43
+   * - port buffer that drives the pin
+     - 21 to 71
+     - 14 to 41
+     - 11 to 26
    * - wire, register to pin
-     - 24 to 78
-     - 23 to 75
-     - 23 to 71
+     - 18 to 80
+     - 17 to 77
+     - 17 to 74
    * - wire, port buffer to pin
-     - 21 to 76
-     - 20 to 73
-     - 20 to 69
+     - 16 to 75
+     - 16 to 71
+     - 15 to 69
    * - wire delay per um, port buffer to pin
-     - 0.46
-     - 0.46
-     - 0.45
+     - 0.28
+     - 0.27
+     - 0.27
    * - slew at the pin
-     - 129 to 274
-     - 98 to 231
-     - 83 to 213
+     - 68 to 252
+     - 58 to 217
+     - 55 to 207
    * - data arrival at the pin
-     - 802 to 887
-     - 587 to 644
-     - 463 to 509
+     - 679 to 756
+     - 494 to 560
+     - 388 to 453
    * - required time
-     - 1,067
-     - 915
-     - 828
+     - 931
+     - 820
+     - 757
    * - slack, worst and best
-     - 180 and 266
-     - 271 and 329
-     - 319 and 365
+     - 175.5 and 251.9
+     - 260.4 and 326.6
+     - 303.8 and 369.1
    * - slack spread over the 73 pins
-     - 86
-     - 58
-     - 46
+     - 76
+     - 66
+     - 65
    * - output delay the worst pin would meet
-     - 790
-     - 881
-     - 929
+     - 786
+     - 870
+     - 914
 
 The integer cluster is given 610 ps, 54.9% of the 1.111 ns cycle, at every
-corner. At SS the worst pin is driven 288 ps (26% of the cycle) after the
+corner. At SS the worst pin is driven 292 ps (26% of the cycle) after the
 reference register's clock, so the port would meet an output delay of up to
-790 ps (71%). At TT and FF that is 881 ps (79%) and 929 ps (84%).
+786 ps (71%). At TT and FF that is 870 ps (78%) and 914 ps (82%). The port
+registers are clocked 22 to 25 ps after the reference register at SS, as
+the port groups are placed against the mean arrival (see `Clock arrival at
+port registers`_), and that offset is already in these slacks.
 
 No further port buffer is owed. Every scalar port has its own buffer, which
 keeps the pin load and the long wire off the register, and the port meets
-its budget by at least 180 ps at SS. The slew at the pins stays within the
-library's 320 ps limit (274 ps at worst, at SS). A buffer near the pins
+its budget by at least 175 ps at SS. The slew at the pins stays within the
+library's 320 ps limit (252 ps at worst, at SS). A buffer near the pins
 would need rows in the channel, which is kept free of cells.
 
 In the narrow revision the channel centre moves 13.25 um west, to
 x = 182.45 um, while the pins keep their coordinates, so they stand 8.9 to
 13.5 um inside slice 2. The port buffers again stand on the top row of the
 spine below their pins, so each net keeps its vertical run of about 90 um,
-but the run must take M7 over slice 2. That changes the layer of 65 of the
-73 runs, about 5,900 um of M3 and M5 in all. The north port fence stays
+but the run must take M7 over slice 2. That changes the layer of the 28
+runs on M3 and M5, about 2,550 um in all. The north port fence stays
 under the pins, centred on the base outline's channel, so the registers'
 routes to their port buffers need not grow. The estimate below still allows
 for 13.25 um more of each route.
 
 The estimate below takes no credit for the change of layer, although the
-eight nets on M7 in the base measure 0.30 ps/um at SS against 0.47 ps/um on
-M5 and 0.50 ps/um on M3. The added 13.25 um is charged at the highest delay
-per um measured on any of the 73 buffer-to-pin nets.
+45 nets mostly on M7 in the base measure 0.21 ps/um at SS against
+0.36 ps/um for those on M5 and 0.41 ps/um for those on M3. The added
+13.25 um is charged at the highest delay per um measured on any of the 73
+buffer-to-pin nets.
 
 .. list-table::
    :header-rows: 1
@@ -1473,17 +1477,17 @@ per um measured on any of the 73 buffer-to-pin nets.
      - TT
      - FF
    * - highest wire delay per um, port buffer to pin (ps/um)
-     - 0.73
-     - 0.70
-     - 0.66
+     - 0.72
+     - 0.69
+     - 0.67
    * - added wire delay for 13.25 um (ps)
      - 9.6
      - 9.2
      - 8.8
    * - worst slack (ps)
-     - 170
-     - 262
-     - 311
+     - 166
+     - 251
+     - 295
 
 These figures are estimated from the base layout, and the narrow cluster is
 signed off on its own.
