@@ -400,6 +400,60 @@ blank until a run reaches the stage that measures them.
      -
      - 1 router violation
      - +46 cells, 89 resized
+   * - 2026-12-23-m7-band
+     - viu_slice
+     - same build continued at ``e8e7934``, every slice stage kept, ``signoff run``: SIGNOFF PASS, every figure as recorded
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-23-m7-band
+     - viu_cluster
+     - route stage with M7 closed over the east bands (``62d2b29``); figures after global routing
+     - +8.0
+     - 0
+     - +13.2
+     - 0
+     - 0 router violations after 10 passes
+     -
+   * - 2026-12-23-m7-band
+     - viu_cluster
+     - ECO on sign-off's extraction (routed clean), ``signoff run``: SIGNOFF FAIL on slew (7 loads of one net, 360.6 ps) and port skew (1 register, 70.6 ps)
+     - +11.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 44,979 cells
+   * - 2026-12-23-m7-band
+     - viu_cluster
+     - ECO again with the port-register clock step (``dc33348``), routed clean; ``signoff run --only clocks,electrical``: clocks pass (46.3 ps), slew fails on the same net (372.9 ps)
+     - +5.3 (ECO's extraction)
+     - 0
+     - +8.1 (FF, ECO's extraction)
+     - 0
+     - 0
+     - +44 cells, 68 resized
+   * - 2026-12-23-m7-band
+     - viu_slice (narrow)
+     - narrow slice beside it at low priority, ``signoff run``: SIGNOFF OPEN on the ``width_um`` goal only
+     - +21.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     -
+   * - 2026-12-23-m7-band
+     - viu_cluster (narrow)
+     - narrow cluster to global routing; detailed routing stopped in its first pass
+     - -1.0
+     -
+     -
+     - 0
+     -
+     -
 
 RTL freeze
 ----------
@@ -428,3 +482,4 @@ Records
 - `Clean-checkout build at c51482c, and the narrow slice <2026-12-22-clean-signoff.rst>`_
 - `Cluster routing with the slices' edge bands obstructed <2026-12-22-band-route.rst>`_
 - `Cluster routing with the east column's edge band closed <2026-12-23-east-band.rst>`_
+- `Cluster routing with M7 closed over the east bands, and its sign-off <2026-12-23-m7-band.rst>`_

@@ -12,35 +12,45 @@ vector registers in four 64x64 register-file macros, a bypass network, four
 six-entry load queue. The target is ASAP7 at 900 MHz (1.111 ns at the SS
 corner), first in the base outline and then in an outline 7% narrower.
 
-<img src="runs/images/viu_cluster_route.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
+<img src="runs/images/viu_cluster_route_m7_band.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
 
-*viu_cluster after detailed routing and its timing ECO, 407.7 x 250.56 um (run `2026-12-20-cluster-eco-2`, the flow's final routing picture).*
+*viu_cluster after detailed routing and its timing ECO, 407.7 x 250.56 um (run `2026-12-23-m7-band`, the flow's final routing picture).*
 
 ## Status
 
 The design at the current commit is **not signed off**. The slice is signed
-off in the base outline; the rebuilt cluster has not yet had a whole
-sign-off run at a clean checkout, and the narrow revision is in progress.
+off in the base outline; the rebuilt cluster's whole sign-off run fails on
+two items, and the narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
   clean clone of `d644e43` on a new machine, restarted at `b795ea1` (run
   `2026-12-23-east-band`; no commit between them and the current one
   touches the slice), with every figure equal to `runs/signoff.csv`, as
   in runs `2026-12-22-band-route` and the clean checkouts of `c51482c` and
-  `b122a52` before it. Its LEF and Liberty views are committed under
-  `views/` and compared by sign-off's `rebuilt` check.
-- `viu_cluster`, base revision: not signed off at the current commit. The
-  route stage obstructs the free bands between the slice abstract's
-  obstruction and the slices' edges before global routing (commits
-  `a0a7e3e`, `292f6d4`), and in run `2026-12-23-east-band` it ended with
-  0 global-route overflow, setup +5.4 ps after repair, and 2 detailed-route
-  violations after 49 passes: one M6 fault, counted twice, of one net that
-  climbed to M7 at the east edge of slice 7, next to the spine. The ECO
-  routed that net again and stopped with 1 violation of the same net, so
-  the cluster's sign-off and its own checks on the cluster did not run.
-  Commit `62d2b29` closes M7 over that band and its first track outside
-  the edge; it has not yet been through routing
-  (`runs/2026-12-23-east-band.rst`).
+  `b122a52` before it, and again in run `2026-12-23-m7-band`. Its LEF
+  and Liberty views are committed under `views/` and compared by
+  sign-off's `rebuilt` check. The cluster's LEF, Liberty views and east
+  pin order from run `2026-12-23-m7-band` are committed there too (commit
+  `dbec36c`); that run's sign-off started before they were listed, and a
+  `signoff run --only rebuilt` afterwards passed on all five.
+- `viu_cluster`, base revision, run `2026-12-23-m7-band` (the build of
+  run `2026-12-23-east-band` continued at commit `e8e7934`): detailed
+  routing ended with 0 violations after 10 passes, with M7 closed over the
+  east bands (commit `62d2b29`), and the ECO routed clean with setup
+  +11.3 ps and hold +13.9 ps at SS on its own extraction. Its whole
+  `signoff run` gave **SIGNOFF FAIL** on two checks, every other check
+  passing: `electrical`, seven loads of one net at up to 360.6 ps against
+  the 320 ps slew limit, the net of a buffer that the ECO had sized up and
+  so routed again; and `clocks`, one issue-port register clocked 70.6 ps
+  before the port registers' mean at SS against a bound of 55.6 ps. The
+  project's scan shift (45 chains) and flat timing (every mode and corner)
+  passed on it, and its floorplan targets failed at SS on the issue-port
+  group, 64.5 ps off the mean. Commit `dc33348` gives the ECO a step
+  that delays such a register. The ECO run again with it routed clean,
+  and `signoff run --only clocks,electrical` on it passed `clocks` (worst
+  port register 46.3 ps from the mean at SS) and still failed
+  `electrical` on the same net at 372.9 ps
+  (`runs/2026-12-23-m7-band.rst`).
 - `viu_cluster`, the clean checkout of `b122a52` (north pins before commit
   `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew limit at
   SS, every other check and every own check passing
@@ -99,8 +109,8 @@ hold cell each.
 | power (TT, workload) | none | slice 35.3 mW, cluster 291.4 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-21-clean-signoff`) | `scripts/scan_shift.sh` |
-| flat timing of the cluster | no miss | passes in both modes at every corner: setup +16.2 ps at SS, hold +5.7 ps at FF; the slices' flip-flops are clocked 7.2 to 8.4 ps after the spine's on average (run `2026-12-21-clean-signoff`) | `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-23-m7-band`) | `scripts/scan_shift.sh` |
+| flat timing of the cluster | no miss | passes in both modes at every corner: setup +10.5 ps at SS, hold +7.5 ps at FF; the slices' flip-flops are clocked 10.5 to 12.8 ps after the spine's on average (run `2026-12-23-m7-band`) | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
 The slice's figures are from run `2026-12-21-clean-signoff` (the clean
@@ -108,7 +118,8 @@ checkout of commit `b122a52`), which gave every figure of the earlier slice
 runs again. The cluster's sign-off figures are from run
 `2026-12-20-cluster-eco-3` (commit `af76e87`, four spine chains, first
 clock tree), the last cluster with SIGNOFF PASS, and the scan shift and
-flat timing rows from run `2026-12-21-clean-signoff` (commit `b122a52`). See
+flat timing rows from run `2026-12-23-m7-band` (commit `e8e7934`), whose
+cluster failed sign-off on the two items above. See
 `runs/2026-12-21-clean-signoff.rst`, `runs/2026-12-20-cluster-eco.rst` and
 `runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
@@ -122,11 +133,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `205a658` (the tree of
-`292f6d4`) with an empty HOME passed in 41 minutes on five cores, beside
-the slice's stages of run `2026-12-23-east-band`. Later commits change
-only the cluster's route hook, which CI does not run, documents and run
-records.
+CI (`.ci/run`) on a clean clone of commit `dbec36c` with an empty HOME
+passed in 35 minutes, at low priority beside the cluster's sign-off run of
+run `2026-12-23-m7-band`. Later commits change only the ECO script, which
+CI does not run, documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -135,22 +145,22 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the base cluster's last routing fault at the east edge of slice 7 (a
-  net that climbs to M7 beside the slice's edge and lands its VIA67 too
-  close to the band's M6 obstruction, run `2026-12-23-east-band`), for
-  which commit `62d2b29` is not yet routed; then the cluster's ECO and
-  its whole sign-off run, and so a whole `make signoff` from a clean
-  checkout with SIGNOFF PASS at both levels. From an empty build folder
-  that run took 4 h 50 min up to the ECO's end on this machine, and the
-  cluster's sign-off adds about an hour;
-- the slew at SS of the previous build (six pins up to 25.5 ps over
-  320 ps), which the new ECO sizing addresses (it sized up 39 drivers in
-  run `2026-12-23-east-band`) and no sign-off run has yet shown;
+- the base cluster's slew failure: one net whose driver the ECO sizes up
+  is routed again on lower layers and reaches its far loads at 372.9 ps
+  against 320 ps (run `2026-12-23-m7-band`). The early issue-port register
+  is fixed by commit `dc33348`, which no whole sign-off run has yet shown.
+  So a whole `make signoff` with SIGNOFF PASS at both levels is open. From an empty
+  build folder that run takes about six hours on this machine (in run
+  `2026-12-23-m7-band` the cluster's route stage took 2 h 20 min, its ECO
+  55 min and its sign-off about an hour);
 - the clock insertion delay (456 ps at SS against an aim of 400) and the
-  hold buffers (1,327 from the tree stage and 970 from global routing in
-  run `2026-12-21-clean-signoff`, 1,317 and 1,082 in run
-  `2026-12-23-east-band`, against an aim of 1,000);
-- the narrow revision at both levels, its hand-off views and the release;
+  hold cells (2,206 in the signed cluster of run `2026-12-23-m7-band`:
+  1,317 from the tree stage, 846 from global routing and 43 from the ECO,
+  against an aim of 1,000);
+- the narrow revision at both levels, its hand-off views and the release.
+  Its slice gives SIGNOFF OPEN again in run `2026-12-23-m7-band`; its
+  cluster's global routing ended without overflow and its detailed
+  routing was stopped, to give the base cluster's ECO the memory;
 - the two rows of `signoff/pending`: the locked narrow limits bound a
   figure named `width_um`, which sign-off does not measure (it reports
   `die_width_um`), so the narrow width goal cannot pass as written.
