@@ -283,6 +283,14 @@ overflow after 6 extra passes, 861.5 mm, 436 repair buffers and setup
 at 13:38 UTC, so that the base cluster's second ECO had the memory, and
 the narrow cluster has no routed result.
 
+The cluster's hand-off views were then written again from the second ECO's
+database. The LEF and the east pin order were unchanged, and the three
+Liberty views differed from the committed ones in the clock's arcs (for
+example a slow ``clk`` cell_rise value of 367.5 against 344.1 ps), so
+sign-off's ``rebuilt`` check failed (2 of 5 items). The committed Liberty
+views were replaced with these, since they are what the current commit
+builds, and ``signoff run --only rebuilt`` then passed (5 of 5).
+
 Not run
 -------
 

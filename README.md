@@ -30,9 +30,10 @@ two items, and the narrow revision is in progress.
   `b122a52` before it, and again in run `2026-12-23-m7-band`. Its LEF
   and Liberty views are committed under `views/` and compared by
   sign-off's `rebuilt` check. The cluster's LEF, Liberty views and east
-  pin order from run `2026-12-23-m7-band` are committed there too (commit
-  `dbec36c`); that run's sign-off started before they were listed, and a
-  `signoff run --only rebuilt` afterwards passed on all five.
+  pin order from run `2026-12-23-m7-band` are committed there too, the
+  Liberty views from its second ECO; that run's sign-off started before
+  they were listed, and `signoff run --only rebuilt` on the second ECO's
+  hand-off passed on all five.
 - `viu_cluster`, base revision, run `2026-12-23-m7-band` (the build of
   run `2026-12-23-east-band` continued at commit `e8e7934`): detailed
   routing ended with 0 violations after 10 passes, with M7 closed over the
