@@ -63,9 +63,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # It switches only before and after shift, whose clock is 10 ns, so its
 # paths get nine core cycles for setup and keep their hold check at the same
 # edge. The chains themselves stay single cycle and get hold repair.
-# This file serves placement and repair only. The sign-off shift mode times
-# the same scan-enable paths at the 10 ns period with no exception, which is
-# the check that this multicycle path stands for.
+# This file serves placement and repair only. Sign-off's shift mode leaves
+# scan_enable free and times setup and hold from the port, with its 20%
+# budget at the 10 ns shift period, to the scan-enable pin of every scan
+# flip-flop and the test enable of every clock gate, with no exception.
 set_multicycle_path -setup 9 -from [get_ports scan_enable]
 set_multicycle_path -hold 8 -from [get_ports scan_enable]
 

@@ -6,7 +6,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan enable low: shift paths are timed in the shift mode
+# Hold the scan enable low: shift paths and the scan enable's own paths are
+# timed in the shift mode
 set_case_analysis 0 [get_ports scan_enable]
 
 # Port drivers and loads
@@ -57,6 +58,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n clears the reset synchronizer and the four port flags directly. Its
 # release must reach them all within one cycle; release timing against clk
 # is covered by the synchronizer, and the flags' D inputs stay low until the
-# synchronized reset ends, so removal is not checked.
+# synchronized reset ends, so removal is not checked. The timer follows no
+# clear arc from a register's reset pin, so this bound holds rst_n at the
+# clear pins only; make reset-flags times the clear of the four port flags
+# on to their output pins against it, less each output's budget, with the
+# clear arcs followed.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -6,7 +6,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan enable low: shift paths are timed in the shift mode
+# Hold the scan enable low: shift paths and the scan enable's own paths are
+# timed in the shift mode
 set_case_analysis 0 [get_ports scan_enable]
 
 # Port drivers and loads

@@ -6,8 +6,11 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan enable high: every scan flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_enable]
+# The scan enable is left free, so that its switch between shift and
+# capture is timed: setup and hold from the port, with the 20% budget below,
+# to the scan-enable pin of every scan flip-flop and the test enable of every
+# clock gate. Shift paths through the scan inputs and capture paths through
+# the data inputs are both timed at this period.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
