@@ -149,13 +149,21 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE
 # flip-flop (SDFHx1) whose stronger cells are on the don't-use list.
 # Buffers from repair_design made it worse: legalized where the spine had
 # room and then routed, their nets reached 560 ps.
-proc slew_violators {} {
+# A sized driver's net loses its wires and is routed again, and that can
+# make its slew worse: in run 2026-12-23-m7-band one spine net whose driver
+# went from BUFx5 to BUFx12 came back at 188 um instead of 150 um, on lower
+# layers, and its far loads reached 360.6 ps, against 320 ps at sign-off.
+# So only drivers of pins over ECO_SLEW_LIMIT (ps, default 290, sign-off's
+# 320 less a margin) are sized. A pin between the SDC's limit and that one
+# keeps its routed net, which sign-off passes.
+set slew_limit [expr {[env_var_exists_and_non_empty ECO_SLEW_LIMIT] ? $::env(ECO_SLEW_LIMIT) : 290}]
+proc slew_violators {{limit 0}} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew] && $slew > $limit} {
       lappend pins $pin
     }
   }
@@ -174,7 +182,7 @@ proc usable_cell {name} {
 set sized 0
 foreach round {1 2} {
   set drivers {}
-  foreach pin_name [slew_violators] {
+  foreach pin_name [slew_violators $slew_limit] {
     set pin [get_pins -quiet $pin_name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
@@ -472,4 +480,4 @@ log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
 log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
 report_slacks after
-puts "eco: after, [llength [slew_violators]] pins over the SDC's slew limit"
+puts "eco: after, [llength [slew_violators]] pins over the SDC's slew limit, [llength [slew_violators $slew_limit]] over $slew_limit ps"
