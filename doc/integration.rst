@@ -17,7 +17,8 @@ Clock and port timing
 =====================
 
 The cluster has one clock, ``clk``, entering on the west edge at the
-centerline of the spine. The port budgets count from the mean clock arrival at
+centerline of the spine. You can stop ``clk`` low between edges. The cluster
+keeps its state and continues at the next edge. The port budgets count from the mean clock arrival at
 the port registers of the cluster. That arrival is the insertion delay in the
 Liberty view, and you should balance your clock tree to it. The cluster keeps
 each port register within 5% of the period of that mean
@@ -147,8 +148,9 @@ Obligations on the core
 Issue
 -----
 
-Offer a bundle with ``issue_valid`` and keep it until ``issue_ready`` is high
-at an edge. ``issue_ready`` can fall after any bundle that is taken, because
+Offer a bundle with ``issue_valid``. It is taken at an edge where
+``issue_ready`` is also high, and until then you can change or withdraw it.
+``issue_ready`` can fall after any bundle that is taken, because
 the cluster finds stalls one cycle after taking a bundle. A configuration
 packet travels as a bundle with ``issue_config`` high and takes effect in issue
 order (*Sarlat-VIU interface specification*, Issue protocol).

@@ -11,7 +11,8 @@ model without reading the RTL. How the cluster is built is described in
 
 The cluster has one clock, ``clk`` (1.111 ns), and each transfer happens at a
 rising edge of it. A transfer on a valid/ready pair happens at an edge where
-both are high. "Taken at edge t" means that the transfer happened at edge t.
+both are high. You can stop ``clk`` low between edges. The cluster keeps its
+state and continues at the next edge. "Taken at edge t" means that the transfer happened at edge t.
 An output register that "captures at edge X" shows its new value from X on,
 so the receiver samples it at X+1.
 
@@ -595,7 +596,9 @@ is taken and does nothing.
 
 The results are always those of the operations run one at a time in issue
 order, with the one exception of the load rule below. The cluster can run one
-multiply-class and one add-class operation per cycle. It delays slot 1 by a
+multiply-class and one add-class operation per cycle. Every operation outside
+the multiply class (VMUL and the accumulates), including compares, the
+shuffle group, reductions, VMVXS and VSTORE, is of the add class. It delays slot 1 by a
 cycle when both slots are of one class or when they depend on each other, and
 it stalls for other hazards, but you see this only as timing and as
 ``issue_ready`` going low.
@@ -616,13 +619,17 @@ Load protocol
 =============
 
 A load is taken at an edge where ``load_valid`` and ``load_ready`` are both
-high. It writes ``load_data`` into register ``load_vd``. Loads are written in
+high. The cluster samples ``load_vd`` and ``load_data`` only at that edge, so
+you can change or withdraw a load that has not been taken. It writes ``load_data`` into register ``load_vd``. Loads are written in
 the order taken.
 
 ``load_ready`` comes from a flip-flop driven by a count of credits. The count
 is six after reset, falls by one for each load taken and rises by one for each
 load written into the register file. ``load_ready`` is high while the count is
-above zero, so at most six loads are taken and not yet written.
+above zero, so at most six loads are taken and not yet written. A cycle in
+which ``load_ready`` is high and no load is taken holds one credit back until
+the next cycle, so while one credit is left and no load is offered,
+``load_ready`` is high every second cycle.
 
 A load taken at edge t is ordered after the operations taken at or before t
 and before those taken at t+3 or later. You must not present, at edges t+1 and

@@ -439,7 +439,9 @@ An accumulate (VDOT, VDOTU, VWSUM, VWSUMU, VSAD, VSADU) reads vd as its
 accumulator. The accumulator is needed only in M2, so it is captured at c+3,
 one cycle after the sources, and read from the SRAM at c+2 in a read slot that
 the sequencer reserves. An accumulate whose three registers share a bank
-therefore needs no more than two reads of that bank at any edge.
+therefore needs no more than two reads of that bank at any edge. The slot is
+reserved only when the accumulator is read from the SRAM, not when WD, WL, A1
+or the loop supplies it.
 
 A dependent accumulate issued one cycle after its multiply-class producer
 takes the accumulator from the multiply pipe's M2 register in the M2 stage of
@@ -455,7 +457,10 @@ Bank conflicts and write ports
 Each bank has two read ports and one write port at each edge. The sequencer
 keeps a reservation table for the four read ports (source reads at c+1 and
 accumulator reads at c+2) and for the two write ports, and stalls an operation
-whose reads or write find their port taken. An accumulator read at c+2 can
+whose reads or write find their port taken. Each register that either slot
+reads as vs1 or vs2 (*Sarlat-VIU interface specification*, Operands) takes one
+read port of its bank at c+1, also when the bypass network supplies it, and a
+register named more than once in the bundle takes one port. An accumulator read at c+2 can
 therefore delay the next bundle when that bundle reads the same bank. This
 happens at the start of an accumulate chain, not inside it.
 
@@ -469,6 +474,11 @@ issues slot 1 one cycle after slot 0 (a split) when:
 * slot 1 reads or writes a vector or mask register that slot 0 writes,
 * the pair needs more than two reads of one bank in one cycle,
 * both write one bank at the same edge.
+
+Every operation outside the multiply class (VMUL and the accumulates),
+including compares, the shuffle group, reductions, VMVXS and VSTORE, is of the
+add class. When only slot 1 must wait, slot 0 issues alone and slot 1 follows
+when its hazard clears.
 
 A split or a stall is known only in I1, one cycle after the bundle was taken.
 The issue port therefore has a skid entry behind the port register, and
@@ -501,12 +511,18 @@ the sequencer cannot yet see the load.
 
 The sequencer writes loads in the order taken. It pops the queue head with a
 write command whose source is the load queue, captured by the slices at t+3 or
-later. A load is written only after each older operation that reads or writes
+later. In an otherwise idle cluster the slices capture the load's write
+command at t+5 and the macros write at t+7, so an operation taken at t+3 that
+reads ``load_vd`` waits one cycle, and one taken at t+4 or later does not wait
+for the load. A load is written only after each older operation that reads or writes
 its register has passed its read or its write, and only in a free slot of its
 bank's write port. Each pop sends one pulse (``ld_pop``) to the load port,
 which returns one credit. The load port starts with six credits, one per queue
-entry, and drives ``load_ready`` high while it holds at least one. Six entries
-cover the credit round trip at one load per cycle.
+entry, and drives ``load_ready`` high while it holds at least one. A cycle in
+which ``load_ready`` is high and no load is taken holds one credit back until
+the next cycle, so while one credit is left and no load is offered,
+``load_ready`` is high every second cycle. Six entries cover the credit round
+trip at one load per cycle.
 
 Starvation guard
 ----------------
@@ -533,7 +549,10 @@ The sequencer reads the mask register of an operation in I1 and sends each
 slice its eight active-byte bits in the dispatch word. A compare returns eight
 bits per slice through the spine, and the mask file is written at c+5 of the
 compare. An operation that reads a mask register waits in I1 until the
-compare that writes it has written the mask file.
+compare that writes it has written the mask file. The compare's result
+register captures at c+5 and is forwarded to I1 in the next cycle, so a user
+taken 7 or more edges after a compare that did not stall does not wait, and
+one taken sooner issues as if taken at the seventh edge.
 
 A configuration packet is decoded in I1 in issue order. Each operation takes
 its saturation mode when it is decoded, so a packet never changes an operation
