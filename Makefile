@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory FLOW_HOME=$(FLOW_HOME) \
 
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/viu_slice.json"))["files"]))')
 
-.PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing scalar-ports floorplan-targets docs clean \
+.PHONY: all test reset-xcheck ci-flow early revision own-checks check-floorplan check-floorplan-cluster signoff bumps scan-shift flat-timing scalar-ports floorplan-targets scan-enable reset-flags docs clean \
 	slice-synth slice-floorplan slice-scan-order slice-place slice-cts slice-route slice-final slice-eco slice-eco-steps slice-abstract \
 	cluster-synth cluster-floorplan cluster-scan-order cluster-place cluster-cts cluster-route cluster-final cluster-eco cluster-eco-steps \
 	images
@@ -310,6 +310,17 @@ floorplan-targets:
 	VARIANT=$(VARIANT) scripts/floorplan_targets.sh
 	scripts/floorplan_targets_case.sh
 
+# The scan enable's paths in the shift mode at both levels, and the clear
+# paths of the four port flags, on sign-off's extraction
+scan-enable:
+	VARIANT=$(VARIANT) scripts/port_paths.sh scan_enable viu_slice
+	VARIANT=$(VARIANT) scripts/port_paths.sh scan_enable viu_cluster
+	scripts/port_paths_case.sh scan_enable
+
+reset-flags:
+	VARIANT=$(VARIANT) scripts/port_paths.sh reset_flags viu_cluster
+	scripts/port_paths_case.sh reset_flags
+
 # Full rebuild and sign-off
 # A revision runs both levels' flows, writes each level's hand-off views
 # ahead of its sign-off run (whose rebuilt check compares them with the
@@ -357,6 +368,8 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory floorplan-targets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-cluster || status=1; \
+	$(MAKE) --no-print-directory scan-enable || status=1; \
+	$(MAKE) --no-print-directory reset-flags || status=1; \
 	exit $$status
 
 # Every revision side by side; each runs the project's checks beside its

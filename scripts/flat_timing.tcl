@@ -138,14 +138,18 @@ if {[llength $sdc_warnings]} {
 }
 set_propagated_clock [all_clocks]
 
-# Hold the scan enable at the scan flip-flops rather than at the port
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every register behind a clock gate unclocked in shift.
+# The shift constraints leave scan_enable free, so in the shift mode the
+# scan enable's paths into the spine and into every slice are timed here
+# too, flat, beside the shift and capture paths. (Held at 1, it would also
+# stop every clock gate: OpenSTA passes no rising edge through an ICG whose
+# SE is held at 1.)
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-  progress "scan enable held at 1 on [llength $scan_flops] scan flip-flops"
+  set held [sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports scan_enable]]]
+  if {$held ne "X"} {
+    fail constraints "scan_enable is held at $held in the shift mode"
+  } else {
+    progress "scan_enable is free in the shift mode"
+  }
 }
 foreach clock [all_clocks] {
   progress [format "clock %s period %.1f ps" [get_name $clock] [get_property $clock period]]

@@ -195,6 +195,8 @@ Other targets:
 | `make flat-timing` | flat timing of the cluster with both levels' netlists and parasitics, every mode and corner, and its known-bad case |
 | `make scalar-ports` | timing, placement and routing of the 73 scalar result outputs at every corner from the routed cluster and sign-off's extraction, with the tables of the specification's Scalar result port section, and its known-bad case |
 | `make floorplan-targets` | slice utilization in both outlines, channel widths, SLVT share and clock arrival at the port-register groups, and its known-bad case |
+| `make scan-enable` | the scan enable's setup and hold paths in the shift mode, from the port to every scan flip-flop's scan-enable pin, every clock gate's test enable and (at the cluster) every slice's `scan_enable` pin, at both levels and every corner on sign-off's extraction, and its two known-bad cases |
+| `make reset-flags` | the path from `rst_n` through the clear of `issue_ready`, `load_ready`, `store_valid` and `scalar_valid` to their pins, with the timer's clear arcs followed, against one period less each output's budget, at every corner on sign-off's extraction, and its known-bad case |
 | `make docs` | HTML of the documents in `doc/` |
 
 Set `NUM_CORES` (default 4) to pin the thread count of a flow run, and
