@@ -420,3 +420,56 @@ requirements and the plan alone.
        1,359 in all.
      - The floorplan check of the rebuilt cluster, which counts the pins
        of each edge.
+
+
+Sign-off coverage of the scan enable and the reset flags
+========================================================
+
+Two timing paths that the constraints and documents treated as checked
+were found untimed on the layout, by reading the constraints against the
+requirements' sign-off section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 31 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - medium
+     - Both sign-off modes held ``scan_enable`` constant by case analysis
+       (0 in ``func``, 1 in ``shift``), and a constant port starts no
+       path. Its switch between shift and capture was timed on the layout
+       neither at the scan-enable pin of any scan flip-flop nor at the test
+       enable of any clock gate, while the flow constraints' multicycle
+       path on it named the shift mode as its check. The cluster's
+       Liberty view asks for about 3 ns of setup on it at SS.
+     - Fixed. The shift mode of both levels leaves ``scan_enable`` free,
+       so sign-off times setup and hold from the port, with its 20% budget
+       at the 10 ns shift period, to every scan-enable pin and clock-gate
+       test enable. The functional mode still holds it at 0, and the
+       multicycle path's comment says what sign-off checks.
+     - Sign-off's shift mode at both levels, and ``make scan-enable``,
+       which finds every scan-enable pin, clock-gate test enable and (at
+       the cluster) slice ``scan_enable`` pin among the ends of the paths
+       from the port at SS, TT and FF, in run 2026-12-23-scan-reset.
+   * - S2
+     - medium
+     - The interface promised the four port flags low "from the moment"
+       ``rst_n`` falls. No circuit does that in zero time, and the
+       functional bound from ``rst_n`` bounded only its arrival at the
+       clear pins: the timer follows no arc from a register's clear pin to
+       its output, so the path on to the four output pins was timed by
+       nothing. The Liberty view carries no arc from ``rst_n`` to them.
+     - Fixed in the documents and the checks. The interface, the
+       specification and the integration notes give the bound that the
+       check holds: the flags are low at every edge one clock period or
+       more after ``rst_n`` falls. The integration notes say that the
+       Liberty view has no such arc.
+     - ``make reset-flags``, which times the path from ``rst_n`` through
+       each flag's clear to its pin with the clear arcs followed, against
+       one period less the output's budget, at SS, TT and FF, in run
+       2026-12-23-scan-reset; without the clear arcs it finds no path.

@@ -178,8 +178,12 @@ Reset
 -----
 
 You can assert ``rst_n`` at any time. ``issue_ready``, ``load_ready``,
-``store_valid`` and ``scalar_valid`` go low at once and stay low while it is
-low. After release, ``load_ready`` rises at the second edge and ``issue_ready`` at
+``store_valid`` and ``scalar_valid`` are low at every edge that comes one
+clock period (1.111 ns) or more after it falls, and stay low while it is
+low. An edge sooner than that can still take a bundle or load or give a
+result, and the reset discards what it takes. The Liberty view carries no
+arc from ``rst_n`` to these outputs, so your timing of the view does not see
+this bound; the cluster's own check times it on the layout. After release, ``load_ready`` rises at the second edge and ``issue_ready`` at
 the third edge after the first edge that samples ``rst_n`` high. Everything in flight is
 discarded. The vector registers are undefined after reset, so software must
 load a register before it reads it. The mask registers return to all ones and
@@ -194,7 +198,9 @@ chains. Every chain holds 404 to 415 flip-flops, so a pattern takes 415 shift
 cycles. The scan
 ports are not registered. Connect them to your scan controller, hold
 ``scan_enable`` low in functional mode, and hold ``rst_n`` high while
-shifting at 10 ns. Chain lengths are in the run record of the scan insertion.
+shifting at 10 ns. Switch ``scan_enable`` between shift and capture only
+at the shift clock: its paths are timed at the 10 ns period, with 2 ns
+outside the cluster, and not at 1.111 ns. Chain lengths are in the run record of the scan insertion.
 
 Power
 -----

@@ -738,8 +738,10 @@ Reset
 flip-flops. While it is low:
 
 * ``issue_ready``, ``load_ready``, ``store_valid`` and ``scalar_valid`` are
-  low from the moment it falls, so no bundle or load is taken and no store or
-  scalar result is given at any edge,
+  low at every edge that comes one clock period (1.111 ns) or more after it
+  falls, so no bundle or load is taken and no store or scalar result is given
+  at those edges. An edge sooner than that can still take a bundle or load
+  or give a result, and the reset discards what it takes,
 * ``store_data``, ``store_tag``, ``scalar_data`` and ``scalar_tag`` are
   undefined.
 
@@ -754,8 +756,9 @@ registers are undefined.
 
 Reset in the middle of traffic discards everything in flight. A store or
 scalar result is delivered only if its valid was high at an edge before
-``rst_n`` fell. Operations and loads taken before ``rst_n`` fell give no
-results afterwards. The first load and the first bundle taken after release
+``rst_n`` fell or less than one clock period after it fell. Operations and
+loads taken before ``rst_n`` fell, or in that period, give no results
+afterwards. The first load and the first bundle taken after release
 behave as after power-up.
 
 

@@ -865,9 +865,14 @@ high. Datapath registers are not reset.
 
 The four flip-flops that drive ``issue_ready``, ``load_ready``,
 ``store_valid`` and ``scalar_valid`` are cleared asynchronously by ``rst_n``
-itself. No transfer and no valid result can occur at any edge while ``rst_n``
-is low, including the first two edges after it falls and at power-up, when
-the synchronized reset has not yet reached the control registers.
+itself. They are low at every edge that comes one clock period (1.111 ns) or
+more after ``rst_n`` falls, including the first such edges and at power-up,
+when the synchronized reset has not yet reached the control registers. An
+edge sooner than that can still see a flag high, and the reset discards what
+it takes. The sign-off timer follows no arc from a register's clear pin, so
+the project's own check (``make reset-flags``) times the path from ``rst_n``
+through each flag's clear to its output pin, against one period less the
+output's budget, with the clear arcs followed.
 
 Take R as the first rising edge at which the synchronizer samples ``rst_n``
 high. The synchronized reset is released after R+1 and the registered copies
@@ -925,7 +930,10 @@ change in the spine's register count. Four spine chains, as first planned, held 
 tripled the shift time of every pattern.
 
 Scan ports are not registered. ``scan_enable`` is a buffered static net, held
-low in functional mode, and ``scan_in`` and ``scan_out`` are the ends of the
+low in functional mode. Sign-off's shift mode leaves it free and times its
+switch from the port, with 2 ns of the 10 ns shift period outside, to the
+scan-enable pin of every scan flip-flop and the test enable of every clock
+gate. ``scan_in`` and ``scan_in`` and ``scan_out`` are the ends of the
 chains. Registering them would make ``scan_enable`` a scan flip-flop that
 loads chain data during shift, and would put spine flip-flops into slice
 chains. During shift, ``rst_n`` is held high.
