@@ -12,7 +12,7 @@
 
 set check reset_flags
 set corner $::env(PORT_PATHS_CORNER)
-source [file join [file dirname [info script]] timing_views.tcl]
+source [file join [file dirname [info script]] port_paths.tcl]
 puts "$check: $::env(PORT_PATHS_LEVEL), $corner corner"
 set ::sta_preset_clear_arcs_enabled 1
 read_level

@@ -54,48 +54,15 @@ if {[llength $failures]} {
   finish
 }
 
-# Read the cell views of the corner
-# The views are those of the platform's config.mk, by date, because the kit
-# also holds a later SIMPLE RVT FF view. Sign-off times with its own copies
-# of the SEQ views, whose clock gates have no when conditions, so a copy is
-# taken wherever one exists. The kit's Liberty puts timing groups on some
-# output pins, which the timer reports thousands of times and then ignores.
-suppress_message STA 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set copies $::env(SCALAR_PORTS_LIBERTY_COPIES)
-set copied 0
-foreach vt {RVT LVT SLVT} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date.lib*]
-    if {[llength $files] != 1} {
-      fail inputs "[llength $files] Liberty files for $family $vt $corner of $date in $lib_dir"
-      finish
-    }
-    set file [lindex $files 0]
-    set copy $copies[regsub {\.gz$} $file {}]
-    if {$copies ne "" && [file isfile $copy]} {
-      set file $copy
-      incr copied
-    }
-    read_liberty $file
-  }
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $slice_liberty
+# Read the cell views of the corner and the routed cluster
+source [file join [file dirname [info script]] timing_views.tcl]
+set copied [read_corner_views $corner $::env(SCALAR_PORTS_LIBERTY_COPIES) [list $slice_liberty]]
 progress "read the $corner views, $copied of them sign-off's copies"
-
-# Read the routed cluster and its parasitics
 read_db $::env(SCALAR_PORTS_ODB)
 set block [ord::get_db_block]
 set spef $::env(SCALAR_PORTS_SPEF)
 proc read_parasitics {} {
-  if {[catch {exec grep -m1 {^\*DIVIDER} $::spef} line] || [set divider [lindex $line 1]] eq ""} {
-    fail inputs "no *DIVIDER line in $::spef"
-    finish
-  }
-  sta::set_path_divider $divider
-  read_spef $::spef
-  sta::set_path_divider /
+  read_spef_file $::spef
 }
 read_parasitics
 progress "read [$block getName] and $spef"

@@ -9,7 +9,7 @@
 
 set check scan_enable
 set corner $::env(PORT_PATHS_CORNER)
-source [file join [file dirname [info script]] timing_views.tcl]
+source [file join [file dirname [info script]] port_paths.tcl]
 puts "$check: $::env(PORT_PATHS_LEVEL), $corner corner"
 read_level
 
