@@ -63,6 +63,17 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset from the core, released through the two-flop synchronizer"
 
+# In the shift mode scan_enable is free, so rst_n's paths to the
+# synchronizer and to the four flags are seen there too. rst_n is held high
+# while the chains shift (Sarlat-VIU integration notes, Scan), and the
+# structure of both schemes is checked in the functional mode above.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_sync.stage", "u_sequencer.u_issue_port.issue_ready", "u_load_port.load_ready", "u_store_port.store_valid", "u_scalar_port.scalar_valid"]
+modes = ["shift"]
+reason = "rst_n is held high during shift; the reset's schemes are checked in the functional mode"
+
 # Committed abstract and east pin order
 # The LEF, the Liberty of each corner and the east pin order that the core
 # reads are committed under views/ and must equal what make handoff writes.
