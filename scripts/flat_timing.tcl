@@ -213,7 +213,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
-  set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  # A pin behind a clock gate that passes no edge has no finite arrival
+  if {[catch {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}} time]
+      || abs($time) > 1e6} {
+    incr unclocked
+    continue
+  }
   set group [expr {[regexp {^(u_slice_\d+)/} $name -> copy] ? $copy : "spine"}]
   dict lappend arrivals $group $time
   if {$group ne "spine"} {

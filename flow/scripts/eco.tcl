@@ -140,6 +140,9 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE
   report_slacks balanced
 }
 
+# Clock and location helpers, for the slew and port-register steps
+source $::env(VIU_FLOW_SCRIPTS)/clock_procs.tcl
+
 # Size up the drivers of nets over the SDC's slew limit
 # On sign-off's extraction six long nets across the rebuilt cluster's spine
 # came out over sign-off's 320 ps at SS, although the flow had held them to
@@ -179,7 +182,44 @@ proc usable_cell {name} {
   return 1
 }
 
+# A driver whose loads lie far from it is not sized, since a stronger cell
+# does not shorten the wire that sets the slew: in run 2026-12-23-scan-reset
+# a BUFx3 driving one inverter 139 um away went to BUFx24 in two rounds and
+# its load then saw 504 ps after routing. The loads that lie more than half
+# that distance away get a buffer instead, midway between the driver and
+# their centre, when the farthest load is over ECO_SLEW_SPLIT_UM (um,
+# default 60) from the driver. The new nets are estimated from placement
+# until they are routed.
+set split_um [expr {[env_var_exists_and_non_empty ECO_SLEW_SPLIT_UM] ? $::env(ECO_SLEW_SPLIT_UM) : 60}]
+proc far_loads {db_net driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength [$db_net getBTerms]]} {
+    return {}
+  }
+  lassign [viu_clock_location $driver] dx dy
+  set loads {}
+  set reach 0.0
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [viu_clock_location $iterm] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set reach [expr {max($reach, $distance)}]
+  }
+  if {$reach <= $::split_um} {
+    return {}
+  }
+  set far [lmap load $loads {expr {[lindex $load 3] > 0.5 * $reach ? $load : [continue]}}]
+  set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  return [list [lmap load $far {lindex $load 0}] [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}] $reach]
+}
+
 set sized 0
+set split 0
+set split_nets [dict create]
 foreach round {1 2} {
   set drivers {}
   foreach pin_name [slew_violators $slew_limit] {
@@ -198,6 +238,23 @@ foreach round {1 2} {
     }
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
+        if {![regexp {^(clkbuf|clkload|cts|delaybuf|clock_delay)} [[$iterm getInst] getName]] && ![dict exists $split_nets [$db_net getName]]} {
+          set far [far_loads $db_net $iterm]
+          if {[llength $far]} {
+            lassign $far loads x y reach
+            incr split
+            set name slew_split_$split
+            puts [format "eco: slew round %d, %s reaches %.1f um, %d far loads behind %s at (%.1f, %.1f)" \
+              $round [$db_net getName] $reach [llength $loads] $name $x $y]
+            # insert_buffer appends a number to the names that it is given
+            insert_buffer -load_pins [lmap load $loads {viu_clock_pin $load}] -buffer_cell BUFx4_ASAP7_75t_L \
+              -location [list $x $y] -buffer_name $name -net_name ${name}_net
+            dict set split_nets [$db_net getName] 1
+            est::estimate_parasitic_net [sta::find_net [$db_net getName]]
+            est::estimate_parasitic_net [get_nets -of_objects [viu_clock_pin [lindex $loads 0]]]
+            continue
+          }
+        }
         lappend drivers [[$iterm getInst] getName]
       }
     }
@@ -250,7 +307,7 @@ foreach round {1 2} {
     }
   }
 }
-puts "eco: $sized drivers sized up for slew"
+puts "eco: $sized drivers sized up for slew, $split nets split by a buffer"
 
 # Bring early port registers back within the port-skew bound
 # Sign-off holds every register on a port path within 5% of the period of
@@ -260,7 +317,27 @@ puts "eco: $sized drivers sized up for slew"
 # at SS, against a bound of 55.6 ps. Such a register gets delay buffers in
 # front of its clock pin until it is within ECO_PORT_SKEW_MARGIN (ps) of the
 # bound. The arrivals are those of the first corner.
-source $::env(VIU_FLOW_SCRIPTS)/clock_procs.tcl
+# The mean is that of every flip-flop of the level, as sign-off takes it
+# (the reference of the port budgets), not that of the port registers: in
+# run 2026-12-23-scan-reset the port registers' mean lay 12.6 ps after the
+# flip-flops' at SS, so this step took the east registers for 49 ps late
+# while sign-off measured them 61.7 ps late. Registers later than the bound
+# are only counted, since a delay buffer cannot make them earlier.
+proc flip_flop_clock_pins {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {DFF|SDF} [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend iterms $clock_pin
+    }
+  }
+  return $iterms
+}
+
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -293,7 +370,10 @@ set skew_margin [expr {[env_var_exists_and_non_empty ECO_PORT_SKEW_MARGIN] ? $::
 set skew_bound [expr {0.05 * [get_property [lindex [all_clocks] 0] period] - $skew_margin}]
 set port_pins [port_registers]
 viu_clock_update
-set port_mean [viu_clock_mean $port_pins]
+set flip_flop_pins [flip_flop_clock_pins]
+set port_mean [viu_clock_mean $flip_flop_pins]
+puts [format "eco: %d flip-flops, mean clock arrival %.1f ps; %d port registers, mean %.1f ps" \
+  [llength $flip_flop_pins] $port_mean [llength $port_pins] [viu_clock_mean $port_pins]]
 set delayed 0
 foreach iterm $port_pins {
   set name [[$iterm getInst] getName]
@@ -312,8 +392,9 @@ foreach iterm $port_pins {
       $name [viu_clock_arrival $iterm] $added $start $port_mean]
   }
 }
-puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers added, bound %.1f ps" \
-  [llength $port_pins] $port_mean $delayed $skew_bound]
+set late [lmap iterm $port_pins {expr {[viu_clock_arrival $iterm] > $port_mean + $skew_bound ? $iterm : [continue]}}]
+puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers added, bound %.1f ps, %d later than the bound" \
+  [llength $port_pins] $port_mean $delayed $skew_bound [llength $late]]
 
 log_cmd repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_buffering -verbose
