@@ -249,7 +249,7 @@ cluster-parasitics: cluster-final
 
 cluster-eco: cluster-parasitics
 	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-parasitics-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_procs.tcl -- \
-		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics cluster-eco-steps
+		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics ECO_CLOCK_BALANCE=1 cluster-eco-steps
 
 cluster-eco-steps:
 	$(call ECO_STEPS,viu_cluster)

@@ -132,9 +132,15 @@ log_cmd global_route -start_incremental
 
 # Balance the clock on the routed parasitics
 # Only the cluster has a spine trunk, and only ECO_CLOCK_BALANCE=1 balances
-# it. Its routed tree came within 12 ps at the slice pins, while the balance
-# changed the tap nets and the gated units' nets, and the router then held
-# 389 violations around those wide-spaced clock nets.
+# it; the cluster's ECO stage sets it. An early build's routed tree came
+# within 12 ps at the slice pins, while the balance changed the tap nets and
+# the gated units' nets, and the router then held 389 violations around
+# those wide-spaced clock nets, which now lose their rule before routing
+# (below). In run 2026-12-23-scan-reset the routed tree put the east output
+# registers 62 ps after the flip-flops' mean, past the port-skew bound, and
+# a delay buffer cannot make them earlier. A probe of the balance there
+# brought every unit within 9 ps of its goal, the output groups about 20 ps
+# after the spine and the input groups about 33 ps before it.
 if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
   source $::env(VIU_FLOW_SCRIPTS)/eco_clock.tcl
   report_slacks balanced
