@@ -306,10 +306,25 @@ foreach round {1 2} {
         set best_area $other_area
       }
     }
+    # A family without a cell of twice the area (OR3 has x1, x2 and x4)
+    # takes its strongest cell: in run 2026-12-23-scan-reset an OR3x2 with
+    # 16 loads stayed at 336 ps because no cell qualified.
+    if {$best eq "" && !$family} {
+      foreach other [get_lib_cells */${stem}x*_ASAP7_75t_$vt] {
+        set other_area [get_property $other area]
+        if {[sta::equiv_cells $lib_cell $other] && [usable_cell [get_name $other]]
+            && $other_area > $area + 1e-6 && $other_area > $best_area} {
+          set best [get_name $other]
+          set best_area $other_area
+        }
+      }
+    }
     if {$best ne ""} {
       puts "eco: slew round $round, $name [get_name $lib_cell] -> $best"
       replace_cell $cell $best
       incr sized
+    } else {
+      puts "eco: slew round $round, $name [get_name $lib_cell] has no stronger cell"
     }
   }
 }
