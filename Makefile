@@ -247,13 +247,14 @@ cluster-parasitics: cluster-final
 		signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CORES) --only parasitics -D variant=$(VARIANT) -D outline=$(OUTLINE) \
 		-D slice_variant=$(SLICE_VARIANT) --out $(CLUSTER_PARASITICS)
 
-# The cluster's ECO balances its clock tree first and repairs hold with a
-# 20 ps margin: in run 2026-12-23-scan-reset, with the balance and a 10 ps
-# margin, four scan inputs ended 6.9 ps short of hold at FF, since the
-# balanced clock nets are estimated until they are routed.
+# The cluster's ECO balances its clock tree first. Its hold margin stays at
+# the ECO's 10 ps: in run 2026-12-23-scan-reset that left four scan inputs
+# 6.9 ps short of hold at FF, since the balanced clock nets are estimated
+# until they are routed, and a 20 ps margin added 2,066 hold buffers and
+# its routing did not converge (908 violations, then 8,862).
 cluster-eco: cluster-parasitics
 	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-parasitics-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_procs.tcl -- \
-		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics ECO_CLOCK_BALANCE=1 ECO_HOLD_MARGIN=20 cluster-eco-steps
+		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics ECO_CLOCK_BALANCE=1 cluster-eco-steps
 
 cluster-eco-steps:
 	$(call ECO_STEPS,viu_cluster)
