@@ -1523,8 +1523,11 @@ Clock arrival at port registers
 -------------------------------
 
 Sign-off requires the registers on port paths to lie within 5% of the period
-of their mean clock arrival at every corner, which is 55.6 ps either side at
-1.111 ns, a window of 111 ps.
+of the mean clock arrival at every corner, which is 55.6 ps either side at
+1.111 ns, a window of 111 ps. That mean is the one that the port budgets
+count from: the mean over every flip-flop of the level, not over the port
+registers alone (in run 2026-12-23-scan-reset, 443.4 ps over the cluster's
+5,264 flip-flops at SS, against 456.0 ps over its 1,518 port registers).
 
 A trunk that ran linearly from the west entry and tapped each group as it
 passed would give the port groups arrivals that grow with their distance from
@@ -1562,11 +1565,14 @@ How early is bounded by the port-skew window. The 880 input registers (the
 issue port register, its skid entry and the load port register) are clocked
 35 ps before the spine target T at SS, and the 596 output registers (the
 store and scalar port registers and the ready and valid flags) 20 ps after
-it. Their mean arrival is then T less about 12.8 ps, so the inputs sit about
-22 ps before the mean and the outputs about 33 ps after it, which leaves
-about 20 ps of the 55.6 ps half window for the spread inside each group. A
-larger input offset pulls the mean toward the inputs, because they outnumber
-the outputs, and gains less than it costs the output side of the window.
+it. The flip-flops' mean lies near T, since most flip-flops are spine
+registers, so the inputs sit about 35 ps before the mean and the outputs
+about 20 ps after it. That leaves about 20 ps of the 55.6 ps half window for
+the spread inside the input group and about 35 ps inside the output group.
+In run 2026-12-23-scan-reset the routed tree missed these offsets: before
+the ECO the issue registers came out up to 79 ps before and the store
+registers up to 64 ps after the flip-flops' mean at SS (the run record has
+the figures).
 The offsets come from delay chains, which shrink at FF more than the trunk
 does, so the input registers gain less there. The figures of each build are
 in the run records.

@@ -454,6 +454,60 @@ blank until a run reaches the stage that measures them.
      - 0
      -
      -
+   * - 2026-12-23-scan-reset
+     - viu_slice
+     - clean clone of ``a9164b6``, every stage from synthesis; shift mode with ``scan_enable`` free; ``signoff run``: SIGNOFF PASS, figures as recorded but for 1,662 more timed endpoints and one exception fewer
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 26,651 cells
+   * - 2026-12-23-scan-reset
+     - viu_cluster
+     - same build; figures after global routing
+     - +7.2
+     - 0
+     - -20.9
+     - 0
+     - 0 router violations after 12 passes
+     -
+   * - 2026-12-23-scan-reset
+     - viu_cluster
+     - ECO on sign-off's extraction (``08cb010``, routed clean), ``signoff run``: SIGNOFF FAIL on port skew (181 east registers over at SS, 61.7 ps), slew (one net at 503.9 ps, one at up to 335.7 ps), and on crossings and rebuilt, which ``027b7d1`` fixes
+     - +18.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - +497 cells, 73 resized
+   * - 2026-12-23-scan-reset
+     - viu_cluster
+     - second ECO with the clock balance (``127414a``, routed clean); ``signoff run`` stopped after 17 checks: clocks, rebuilt and crossings pass, hold at FF fails (4 scan inputs, -6.9 ps), slew fails (one net, 334.3 ps)
+     - +4.0 (ECO's extraction)
+     - 0
+     - -6.9 (FF)
+     - 0
+     - 0
+     - +122 cells, 68 resized
+   * - 2026-12-23-scan-reset
+     - viu_cluster
+     - third ECO with a 20 ps hold margin (``08ea381``): 2,066 hold buffers; detailed routing stopped after three passes (8,167, 908, 8,862)
+     -
+     -
+     -
+     -
+     - 8,862
+     - +2,156 cells
+   * - 2026-12-23-scan-reset
+     - viu_slice (narrow)
+     - narrow slice beside it at low priority, ``signoff run``: SIGNOFF OPEN on the ``width_um`` goal only
+     - +21.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     -
 
 RTL freeze
 ----------
@@ -483,3 +537,4 @@ Records
 - `Cluster routing with the slices' edge bands obstructed <2026-12-22-band-route.rst>`_
 - `Cluster routing with the east column's edge band closed <2026-12-23-east-band.rst>`_
 - `Cluster routing with M7 closed over the east bands, and its sign-off <2026-12-23-m7-band.rst>`_
+- `Scan-enable and reset-flag timing, and a clean-checkout build at a9164b6 <2026-12-23-scan-reset.rst>`_

@@ -12,65 +12,58 @@ vector registers in four 64x64 register-file macros, a bypass network, four
 six-entry load queue. The target is ASAP7 at 900 MHz (1.111 ns at the SS
 corner), first in the base outline and then in an outline 7% narrower.
 
-<img src="runs/images/viu_cluster_route_m7_band.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
+<img src="runs/images/viu_cluster_route_scan_reset.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
 
-*viu_cluster after detailed routing and its timing ECO, 407.7 x 250.56 um (run `2026-12-23-m7-band`, the flow's final routing picture).*
+*viu_cluster after detailed routing and its second timing ECO, with the clock balance, 407.7 x 250.56 um (run `2026-12-23-scan-reset`, the flow's final routing picture).*
 
 ## Status
 
-The design at the current commit is **not signed off**. The slice is signed
-off in the base outline; the rebuilt cluster's whole sign-off run fails on
-two items, and the narrow revision is in progress.
+The design at the current commit is **not signed off** at the cluster.
+The slice is signed off in the base outline; the cluster's last whole
+sign-off run failed, and the narrow revision is in progress.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
-  clean clone of `d644e43` on a new machine, restarted at `b795ea1` (run
-  `2026-12-23-east-band`; no commit between them and the current one
-  touches the slice), with every figure equal to `runs/signoff.csv`, as
-  in runs `2026-12-22-band-route` and the clean checkouts of `c51482c` and
-  `b122a52` before it, and again in run `2026-12-23-m7-band`. Its LEF
-  and Liberty views are committed under `views/` and compared by
-  sign-off's `rebuilt` check. The cluster's LEF, Liberty views and east
-  pin order from run `2026-12-23-m7-band` are committed there too, the
-  Liberty views from its second ECO; that run's sign-off started before
-  they were listed, and `signoff run --only rebuilt` on the second ECO's
-  hand-off passed on all five.
-- `viu_cluster`, base revision, run `2026-12-23-m7-band` (the build of
-  run `2026-12-23-east-band` continued at commit `e8e7934`): detailed
-  routing ended with 0 violations after 10 passes, with M7 closed over the
-  east bands (commit `62d2b29`), and the ECO routed clean with setup
-  +11.3 ps and hold +13.9 ps at SS on its own extraction. Its whole
-  `signoff run` gave **SIGNOFF FAIL** on two checks, every other check
-  passing: `electrical`, seven loads of one net at up to 360.6 ps against
-  the 320 ps slew limit, the net of a buffer that the ECO had sized up and
-  so routed again; and `clocks`, one issue-port register clocked 70.6 ps
-  before the port registers' mean at SS against a bound of 55.6 ps. The
-  project's scan shift (45 chains) and flat timing (every mode and corner)
-  passed on it, and its floorplan targets failed at SS on the issue-port
-  group, 64.5 ps off the mean. Commit `dc33348` gives the ECO a step
-  that delays such a register. The ECO run again with it routed clean,
-  and `signoff run --only clocks,electrical` on it passed `clocks` (worst
-  port register 46.3 ps from the mean at SS) and still failed
-  `electrical` on the same net at 372.9 ps
-  (`runs/2026-12-23-m7-band.rst`).
-- `viu_cluster`, the clean checkout of `b122a52` (north pins before commit
-  `6cd4e9d`): **SIGNOFF FAIL** on six pins over the 320 ps slew limit at
-  SS, every other check and every own check passing
-  (`runs/2026-12-21-clean-signoff.rst`). The ECO now sizes up the drivers
-  of such nets, including scan flip-flops within their own family
-  (commits `2afc3cd`, `7b5177f`); that ECO has not yet run to the end on a
-  build.
+  clean clone of `a9164b6` on a new machine (run `2026-12-23-scan-reset`),
+  with the shift mode now timing `scan_enable` (1,662 more timed
+  endpoints, one exception fewer) and every other figure equal to
+  `runs/signoff.csv`, as in every clean build since `b122a52`. Its LEF and
+  Liberty views are committed under `views/` and compared by sign-off's
+  `rebuilt` check.
+- `viu_cluster`, base revision, the same build: routed with 0 violations
+  after 12 passes. Its first ECO (`08cb010`) gave **SIGNOFF FAIL** with
+  26 checks passed; DRC, LVS, IR drop (1.335%), slack (setup +18.8 ps at
+  SS, hold +9.5 ps at FF), power (291.9 mW), mutants and the rest passed.
+  It failed `clocks` (the east port registers 61.7 ps after the
+  flip-flops' mean at SS, against 55.6 ps), `electrical` (one net at
+  503.9 ps, one at 334.3 ps, against 320 ps), and `crossings` and `rebuilt`,
+  which commit `027b7d1` fixes (both passed in a run of their own). The
+  second ECO (`127414a`) balances the routed clock tree and splits long
+  slew nets; sign-off, stopped after 17 checks, passed `clocks`, `rebuilt`
+  and `crossings` on it and failed hold at FF (four scan inputs at
+  -6.9 ps) and the slew of one OR3x2's net (334.3 ps). Commit `08ea381`
+  sizes such a driver to its strongest cell. A third ECO with a 20 ps hold
+  margin added 2,066 hold buffers, and its routing did not converge (908
+  violations, then 8,862) and was stopped; commit `6b88699` keeps the
+  10 ps margin. No ECO of the current commit has run to the end, and the
+  hold miss at FF has no fix yet.
+- The scan enable's paths are timed at both levels in the shift mode, and
+  the four port flags' clear paths by `make reset-flags`, on the layout of
+  run `2026-12-23-scan-reset` (the first ECO): every scan-enable pin and
+  clock-gate test enable is reached, with worst slack +20.8 ps hold at FF
+  in the slice and +24.7 ps in the cluster, and each flag is at its pin
+  508.8 ps or less after `rst_n` falls at SS (slack +102.2 ps against one
+  period less the output budget). The figures for each level and corner
+  are in `runs/2026-12-23-scan-reset.rst`.
 - `viu_cluster`, base revision, first clock tree and four spine chains:
   **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
   Most cluster figures in the table below are from that run.
-- Narrow revision: the narrow slice, laid out again from the base netlist
-  in run `2026-12-22-band-route`, gives **SIGNOFF OPEN** with 29 checks
-  passed, `rebuilt` and `frozen` among them, and every figure equal to
-  `runs/signoff.csv`; it is open only on the locked `width_um` goal, which
-  sign-off does not measure (`signoff/pending`). Setup +21.3 ps at SS, hold
-  +14.5 ps at FF, 55.7% of the narrow core. The narrow cluster is placed
-  with its clock tree; a global-route probe of it with the band
-  obstructions ends without overflow. It has not been routed: its route
-  stage waits for the base cluster's.
+- Narrow revision: the narrow slice gives **SIGNOFF OPEN** with 28 checks
+  passed in run `2026-12-23-scan-reset` (setup +21.3 ps at SS, hold
+  +14.5 ps at FF, 55.7% of the narrow core); it is open only on the locked
+  `width_um` goal, which sign-off does not measure (`signoff/pending`).
+  The narrow cluster is placed with its clock tree and has not been
+  routed: its routing was stopped twice to give the base cluster's ECO the
+  machine.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -94,7 +87,7 @@ hold cell each.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +17.2 ps at SS; hold +11.1 ps at FF in both modes | `signoff run`, slice `base` |
 | core clock, cluster | 1.111 ns | setup +10.6 ps at SS; hold +14.8 ps (SS), +10.9 ps (TT), +8.5 ps (FF), both modes | `signoff run`, cluster `base_eco` |
-| scan shift clock | 10 ns | slice +7.6 ns setup; cluster +828 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock | `signoff run`, both levels |
+| scan shift clock, `scan_enable` free | 10 ns | slice +7,088 ps setup (a scan-enable path); cluster +846 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock (run `2026-12-23-scan-reset`, slice and first ECO) | `signoff run`, both levels |
 | port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 27.7 ps | `signoff run`, both levels |
 | int8 multiply-accumulates a cycle | at least 60 | 64.0 | bench `+test=workload` |
 | operations a cycle | at least 1.9 | 2.0 | bench `+test=workload` |
@@ -110,17 +103,19 @@ hold cell each.
 | power (TT, workload) | none | slice 35.3 mW, cluster 291.4 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-23-m7-band`) | `scripts/scan_shift.sh` |
-| flat timing of the cluster | no miss | passes in both modes at every corner: setup +10.5 ps at SS, hold +7.5 ps at FF; the slices' flip-flops are clocked 10.5 to 12.8 ps after the spine's on average (run `2026-12-23-m7-band`) | `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-23-scan-reset`, first ECO) | `scripts/scan_shift.sh` |
+| scan-enable paths at every scan-enable pin and clock-gate test enable | no miss, 2 ns outside at 10 ns | slice: 1,662 pins, setup +7,088.0 ps (SS), hold +20.8 ps (FF); cluster: 5,293 pins, setup +4,224.9 ps (SS), hold +24.7 ps (FF) (run `2026-12-23-scan-reset`, first ECO) | `make scan-enable` |
+| port flags low one period after `rst_n` falls | one period less each output's budget | worst `load_ready`, at its pin 508.8 ps after `rst_n` at SS, slack +102.2 ps (run `2026-12-23-scan-reset`, first ECO) | `make reset-flags` |
+| flat timing of the cluster | no miss | passes in both modes at every corner, `scan_enable` free in shift: setup +14.0 ps at SS, hold +5.2 ps at FF; the slices' flip-flops are clocked 9.3 to 10.6 ps after the spine's on average (run `2026-12-23-scan-reset`, first ECO) | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
 The slice's figures are from run `2026-12-21-clean-signoff` (the clean
-checkout of commit `b122a52`), which gave every figure of the earlier slice
-runs again. The cluster's sign-off figures are from run
+checkout of commit `b122a52`); every slice build since, the last in run
+`2026-12-23-scan-reset`, gave them again. The cluster's sign-off figures are from run
 `2026-12-20-cluster-eco-3` (commit `af76e87`, four spine chains, first
-clock tree), the last cluster with SIGNOFF PASS, and the scan shift and
-flat timing rows from run `2026-12-23-m7-band` (commit `e8e7934`), whose
-cluster failed sign-off on the two items above. See
+clock tree), the last cluster with SIGNOFF PASS; the rows that name run
+`2026-12-23-scan-reset` come from its first ECO, whose cluster failed
+sign-off on the items above. See `runs/2026-12-23-scan-reset.rst`,
 `runs/2026-12-21-clean-signoff.rst`, `runs/2026-12-20-cluster-eco.rst` and
 `runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
@@ -134,10 +129,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `dbec36c` with an empty HOME
-passed in 35 minutes, at low priority beside the cluster's sign-off run of
-run `2026-12-23-m7-band`. Later commits change only the ECO script, which
-CI does not run, documents and run records.
+CI (`.ci/run`) on a clean clone of commit `CI_COMMIT` with an empty HOME
+passed in CI_TIME, at low priority beside the cluster's ECO of run
+`2026-12-23-scan-reset`. Later commits change only committed views,
+documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -146,22 +141,24 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- the base cluster's slew failure: one net whose driver the ECO sizes up
-  is routed again on lower layers and reaches its far loads at 372.9 ps
-  against 320 ps (run `2026-12-23-m7-band`). The early issue-port register
-  is fixed by commit `dc33348`, which no whole sign-off run has yet shown.
-  So a whole `make signoff` with SIGNOFF PASS at both levels is open. From an empty
-  build folder that run takes about six hours on this machine (in run
-  `2026-12-23-m7-band` the cluster's route stage took 2 h 20 min, its ECO
-  55 min and its sign-off about an hour);
-- the clock insertion delay (456 ps at SS against an aim of 400) and the
-  hold cells (2,206 in the signed cluster of run `2026-12-23-m7-band`:
-  1,317 from the tree stage, 846 from global routing and 43 from the ECO,
-  against an aim of 1,000);
+- a whole `make signoff` with SIGNOFF PASS at both levels. The cluster's
+  last misses are four scan inputs 6.9 ps short of hold at FF after the
+  ECO's clock balance, and one OR3x2's net at 334.3 ps, whose fix
+  (`08ea381`) has not run.
+  From an empty build folder the base revision took about three and a
+  half hours on this machine in run `2026-12-23-scan-reset` (the cluster's
+  route stage 1 h 30 min, an ECO about 30 minutes, a sign-off run about
+  40 minutes);
+- the clock tree: in run `2026-12-23-scan-reset` the routed tree put the
+  slice clock pins 54 ps apart and the port groups up to 79 ps before and
+  64 ps after the flip-flops' mean at SS, which only the ECO's balance
+  brought back; where this build's tree first parted from earlier ones
+  was not looked into;
+- the clock insertion delay (about 440 ps at SS before the balance and
+  478 ps after it, against an aim of 400) and the hold cells (aim 1,000;
+  the tree stage alone adds 1,321);
 - the narrow revision at both levels, its hand-off views and the release.
-  Its slice gives SIGNOFF OPEN again in run `2026-12-23-m7-band`; its
-  cluster's global routing ended without overflow and its detailed
-  routing was stopped, to give the base cluster's ECO the memory;
+  Its slice gives SIGNOFF OPEN; its cluster has not been routed;
 - the two rows of `signoff/pending`: the locked narrow limits bound a
   figure named `width_um`, which sign-off does not measure (it reports
   `die_width_um`), so the narrow width goal cannot pass as written.
