@@ -129,9 +129,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `CI_COMMIT` with an empty HOME
-passed in CI_TIME, at low priority beside the cluster's ECO of run
-`2026-12-23-scan-reset`. Later commits change only committed views,
+CI (`.ci/run`) on a clean clone of commit `08ea381` with an empty HOME
+passed in 23 minutes, at low priority beside the cluster's ECO of run
+`2026-12-23-scan-reset`. Later commits change only the cluster ECO's hold
+margin in the Makefile (a stage that CI does not run), committed views,
 documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
