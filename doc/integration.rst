@@ -18,16 +18,14 @@ Clock and port timing
 
 The cluster has one clock, ``clk``, entering on the west edge at the
 centerline of the spine. You can stop ``clk`` low between edges. The cluster
-keeps its state and continues at the next edge. The port budgets count from the mean clock arrival at
-the port registers of the cluster. That arrival is the insertion delay in the
-Liberty view, and you should balance your clock tree to it. The cluster keeps
+keeps its state and continues at the next edge. The port budgets count from
+the mean clock arrival at the flip-flops of the cluster. That arrival is the
+insertion delay in the Liberty view, and you should balance your clock tree to it. The cluster keeps
 each port register within 5% of the period of that mean
 (*Sarlat-VIU design specification*, Clock arrival at port registers). The
 input port registers are clocked before the mean and the output port
-registers after it, so that the inputs need less hold delay. At the tree
-stage of the rebuilt cluster (run 2026-12-21-cluster-clock) they sat about
-24 ps before and 31 ps after it at SS, with the mean 444 ps after ``clk``.
-The budgets in the table count from the mean either way.
+registers after it, so that the inputs need less hold delay. The budgets in
+the table count from the mean either way.
 
 .. list-table::
    :header-rows: 1

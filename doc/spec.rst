@@ -933,7 +933,7 @@ Scan ports are not registered. ``scan_enable`` is a buffered static net, held
 low in functional mode. Sign-off's shift mode leaves it free and times its
 switch from the port, with 2 ns of the 10 ns shift period outside, to the
 scan-enable pin of every scan flip-flop and the test enable of every clock
-gate. ``scan_in`` and ``scan_in`` and ``scan_out`` are the ends of the
+gate. ``scan_in`` and ``scan_out`` are the ends of the
 chains. Registering them would make ``scan_enable`` a scan flip-flop that
 loads chain data during shift, and would put spine flip-flops into slice
 chains. During shift, ``rst_n`` is held high.
