@@ -1,6 +1,15 @@
 # Timing ECO on the routed database
+#
+# ECO_ROUND (default 1) names the round. The first round reads sign-off's
+# extraction of the routed cluster; a second round reads the first round's
+# result and its own extraction, and repairs what the first round's
+# estimated nets hid (see ECO_STEPS in the Makefile). Each round writes its
+# reports and extraction under names of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+set suffix [expr {$round == 1 ? "eco" : "eco$round"}]
+puts "eco: round $round"
 
 proc report_slacks {label} {
   foreach corner $::env(CORNERS) {
@@ -141,7 +150,7 @@ log_cmd global_route -start_incremental
 # a delay buffer cannot make them earlier. A probe of the balance there
 # brought every unit within 9 ps of its goal, the output groups about 20 ps
 # after the spine and the input groups about 33 ps before it.
-if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
+if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
   source $::env(VIU_FLOW_SCRIPTS)/eco_clock.tcl
   report_slacks balanced
 }
@@ -473,7 +482,13 @@ foreach net $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-set route_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
+# The report is the route stage's, or in a later round that of the round
+# before, given in ECO_ROUTE_REPORT.
+if {[env_var_exists_and_non_empty ECO_ROUTE_REPORT]} {
+  set route_report $::env(ECO_ROUTE_REPORT)
+} else {
+  set route_report [string map {/results/ /reports/} [file dirname $::env(ECO_DB)]]/5_route_drc.rpt
+}
 set violation_nets [route_violation_nets $block $route_report]
 foreach net $violation_nets {
   if {$net ni $changed_nets} {
@@ -502,11 +517,11 @@ foreach net [$block getNets] {
 puts "eco: $released nets routed without their non-default rule from here"
 
 log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$suffix.rpt
 
 # The router writes its report every five passes too, as in the route
 # stage, so that a routing that stalls can be read before it ends.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_${suffix}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Route again after a pin without access
@@ -540,8 +555,9 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
   }
 }
 
+# A round that changed nothing is not routed again.
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[llength $changed_nets] > 0} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set route_log [utl::teeStringEnd]
@@ -553,7 +569,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   unroute_pin_net $block $pin_name
 }
-set violations [drt::detailed_route_num_drvs]
+set violations [expr {[llength $changed_nets] > 0 ? [drt::detailed_route_num_drvs] : 0}]
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s, $violations violations"
 
 # Fill and connect supplies
@@ -567,7 +583,7 @@ log_cmd check_placement
 # lost every patch, and sign-off's routing check found 44,705 faults, most of
 # them minimum area and corner spacing.
 if {$violations > 0} {
-  log_cmd write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  log_cmd write_db $::env(RESULTS_DIR)/6_${suffix}-failed.odb
   error "eco: detailed routing left $violations violations"
 }
 if {![design_is_routed]} {
@@ -579,7 +595,7 @@ log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # Judge the routed result
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $::env(RESULTS_DIR)/6_eco.spef
-log_cmd read_spef $::env(RESULTS_DIR)/6_eco.spef
+log_cmd write_spef $::env(RESULTS_DIR)/6_$suffix.spef
+log_cmd read_spef $::env(RESULTS_DIR)/6_$suffix.spef
 report_slacks after
 puts "eco: after, [llength [slew_violators]] pins over the SDC's slew limit, [llength [slew_violators $slew_limit]] over $slew_limit ps"
