@@ -1051,10 +1051,14 @@ units 43.6 ps apart once each unit's offset is taken off (run
 16.1 ps but spread the slice pins to 23.2 ps, because a slice pin that needs
 less than one buffer gets a whole one. It added 16 buffers and changed the
 tap nets and gated clock nets, which are routed at double spacing, and the
-ECO's routing then held 389 violations. The ECO therefore leaves the routed
-clock tree as it is, and the units' spread is left to timing repair. The
-balance step stays in the flow and runs only when ``ECO_CLOCK_BALANCE=1`` is
-set.
+ECO's routing then held 389 violations. The ECO now routes the clock nets
+that it changes without their wide-spacing rule. The routed tree of run
+2026-12-23-scan-reset put the east output registers 61.7 ps after the
+flip-flops' mean at SS, past the port-skew bound, so the cluster's ECO
+balances the routed tree in its first round (``ECO_CLOCK_BALANCE=1`` in the
+cluster's ECO stage). The balanced nets are estimated until they are
+routed, so a second round repairs hold on the first round's routed result
+and its extraction.
 
 The arrangement follows from the window at the port registers, which is
 derived in `Clock arrival at port registers`_.
