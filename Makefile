@@ -361,6 +361,11 @@ REVISIONS ?= base
 SIGNOFF_FLAGS ?=
 # Runs that write runs/signoff.csv take turns.
 SIGNOFF_RUN = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock build/signoff/record.lock) signoff run
+# A cluster's whole sign-off run also waits for any other revision's cluster
+# routing or ECO: in run 2026-12-24-eco-rounds the base cluster's sign-off
+# beside the narrow cluster's ECO routing (24 GB) exhausted the machine's
+# 47 GB, and the router was killed.
+CLUSTER_SIGNOFF_RUN = flock build/stamps/cluster-routing.lock $(SIGNOFF_RUN)
 BASE_START = $(if $(filter-out base,$(OUTLINE)),$(MAKE) --no-print-directory VARIANT=base $(1),true)
 
 revision:
@@ -376,7 +381,7 @@ revision:
 	wait $$slice || status=1; tail -n 3 build/signoff/logs/viu_slice-$(SLICE_VARIANT).log; \
 	$(MAKE) --no-print-directory own-checks >build/signoff/logs/own-checks-$(VARIANT).log 2>&1 & own=$$!; \
 	if [ $$cluster -eq 0 ]; then \
-		$(SIGNOFF_RUN) signoff/viu_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) \
+		$(CLUSTER_SIGNOFF_RUN) signoff/viu_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(CLUSTER_VARIANT) -D outline=$(OUTLINE) \
 			-D slice_variant=$(SLICE_VARIANT) --out build/signoff/viu_cluster-$(CLUSTER_VARIANT) \
 			>build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log 2>&1 || status=1; \
 		tail -n 3 build/signoff/logs/viu_cluster-$(CLUSTER_VARIANT).log; \
