@@ -508,6 +508,24 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      -
+   * - 2026-12-24-eco-rounds
+     - viu_cluster
+     - two-round ECO (``1013eef``) on the layout of run 2026-12-23-scan-reset, both rounds routed clean; ``signoff run``: SIGNOFF PASS, 30 passed
+     - +9.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - +128 cells, 69 resized
+   * - 2026-12-24-eco-rounds
+     - viu_cluster (narrow)
+     - narrow cluster route stage; figures after global routing
+     - +1.9
+     - 0
+     -
+     - 0
+     - 0 router violations after 9 passes
+     -
 
 RTL freeze
 ----------
@@ -538,3 +556,4 @@ Records
 - `Cluster routing with the east column's edge band closed <2026-12-23-east-band.rst>`_
 - `Cluster routing with M7 closed over the east bands, and its sign-off <2026-12-23-m7-band.rst>`_
 - `Scan-enable and reset-flag timing, and a clean-checkout build at a9164b6 <2026-12-23-scan-reset.rst>`_
+- `Two-round cluster ECO, and the narrow cluster's routing <2026-12-24-eco-rounds.rst>`_

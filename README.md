@@ -12,58 +12,39 @@ vector registers in four 64x64 register-file macros, a bypass network, four
 six-entry load queue. The target is ASAP7 at 900 MHz (1.111 ns at the SS
 corner), first in the base outline and then in an outline 7% narrower.
 
-<img src="runs/images/viu_cluster_route_scan_reset.png" width="560" alt="viu_cluster after routing and its timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
+<img src="runs/images/viu_cluster_route_eco_rounds.png" width="560" alt="viu_cluster after routing and its two-round timing ECO: eight slices in two rows of four, the spine between them, the east port strip at the right">
 
-*viu_cluster after detailed routing and its second timing ECO, with the clock balance, 407.7 x 250.56 um (run `2026-12-23-scan-reset`, the flow's final routing picture).*
+*viu_cluster, base revision, as signed off: after detailed routing and the two-round timing ECO, 407.7 x 250.56 um (run `2026-12-24-eco-rounds`, the flow's final routing picture).*
 
 ## Status
 
-The design at the current commit is **not signed off** at the cluster.
-The slice is signed off in the base outline; the cluster's last whole
-sign-off run failed, and the narrow revision is in progress.
+The base revision is **signed off** at both levels: `viu_slice` and
+`viu_cluster` each give SIGNOFF PASS. The narrow revision is open.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
-  clean clone of `a9164b6` on a new machine (run `2026-12-23-scan-reset`),
-  with the shift mode now timing `scan_enable` (1,662 more timed
-  endpoints, one exception fewer) and every other figure equal to
+  clean clone of `a9164b6` on this machine (run `2026-12-23-scan-reset`),
+  with the shift mode timing `scan_enable`, and every other figure equal to
   `runs/signoff.csv`, as in every clean build since `b122a52`. Its LEF and
   Liberty views are committed under `views/` and compared by sign-off's
   `rebuilt` check.
-- `viu_cluster`, base revision, the same build: routed with 0 violations
-  after 12 passes. Its first ECO (`08cb010`) gave **SIGNOFF FAIL** with
-  26 checks passed; DRC, LVS, IR drop (1.335%), slack (setup +18.8 ps at
-  SS, hold +9.5 ps at FF), power (291.9 mW), mutants and the rest passed.
-  It failed `clocks` (the east port registers 61.7 ps after the
-  flip-flops' mean at SS, against 55.6 ps), `electrical` (one net at
-  503.9 ps, one at 334.3 ps, against 320 ps), and `crossings` and `rebuilt`,
-  which commit `027b7d1` fixes (both passed in a run of their own). The
-  second ECO (`127414a`) balances the routed clock tree and splits long
-  slew nets; sign-off, stopped after 17 checks, passed `clocks`, `rebuilt`
-  and `crossings` on it and failed hold at FF (four scan inputs at
-  -6.9 ps) and the slew of one OR3x2's net (334.3 ps). Commit `08ea381`
-  sizes such a driver to its strongest cell. A third ECO with a 20 ps hold
-  margin added 2,066 hold buffers, and its routing did not converge (908
-  violations, then 8,862) and was stopped; commit `6b88699` keeps the
-  10 ps margin. No ECO of the current commit has run to the end, and the
-  hold miss at FF has no fix yet.
-- The scan enable's paths are timed at both levels in the shift mode, and
-  the four port flags' clear paths by `make reset-flags`, on the layout of
-  run `2026-12-23-scan-reset` (the first ECO): every scan-enable pin and
-  clock-gate test enable is reached, with worst slack +20.8 ps hold at FF
-  in the slice and +24.7 ps in the cluster, and each flag is at its pin
-  508.8 ps or less after `rst_n` falls at SS (slack +102.2 ps against one
-  period less the output budget). The figures for each level and corner
-  are in `runs/2026-12-23-scan-reset.rst`.
-- `viu_cluster`, base revision, first clock tree and four spine chains:
-  **SIGNOFF PASS** at commit `af76e87` (run `2026-12-20-cluster-eco-3`).
-  Most cluster figures in the table below are from that run.
+- `viu_cluster`, base revision: **SIGNOFF PASS** with 30 checks passed
+  (run `2026-12-24-eco-rounds`): the layout of run `2026-12-23-scan-reset`
+  (every stage to routing from `a9164b6`, routed with 0 violations) and
+  the two-round timing ECO of commit `1013eef`. The first round balances
+  the routed clock tree and repairs slew, port skew, setup and hold on
+  sign-off's extraction; the second repairs hold on the first round's
+  routed result (6 hold buffers). Setup +9.9 ps at SS, hold +5.7 ps at FF,
+  port skew 40.0 ps against 55.6 ps, no pin over the 320 ps slew limit,
+  DRC 0, IR drop 1.335%. The project's own checks (scan shift, flat
+  timing, floorplan targets and check, scan-enable paths, reset flags)
+  all pass on it. Its views are committed under `views/`.
 - Narrow revision: the narrow slice gives **SIGNOFF OPEN** with 28 checks
-  passed in run `2026-12-23-scan-reset` (setup +21.3 ps at SS, hold
-  +14.5 ps at FF, 55.7% of the narrow core); it is open only on the locked
-  `width_um` goal, which sign-off does not measure (`signoff/pending`).
-  The narrow cluster is placed with its clock tree and has not been
-  routed: its routing was stopped twice to give the base cluster's ECO the
-  machine.
+  passed (run `2026-12-23-scan-reset`; setup +21.3 ps at SS, hold
+  +14.5 ps at FF, 55.7% of the narrow core), open only on the locked
+  `width_um` goal, which sign-off 1.6d does not measure
+  (`signoff/pending`; tried again in run `2026-12-24-eco-rounds`).
+  The narrow cluster is routed with 0 violations and its two-round ECO
+  has run (run `2026-12-24-eco-rounds`); its sign-off is not yet recorded.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -86,38 +67,36 @@ hold cell each.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.111 ns | setup +17.2 ps at SS; hold +11.1 ps at FF in both modes | `signoff run`, slice `base` |
-| core clock, cluster | 1.111 ns | setup +10.6 ps at SS; hold +14.8 ps (SS), +10.9 ps (TT), +8.5 ps (FF), both modes | `signoff run`, cluster `base_eco` |
-| scan shift clock, `scan_enable` free | 10 ns | slice +7,088 ps setup (a scan-enable path); cluster +846 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock (run `2026-12-23-scan-reset`, slice and first ECO) | `signoff run`, both levels |
-| port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 27.7 ps | `signoff run`, both levels |
+| core clock, cluster | 1.111 ns | setup +9.9 ps at SS; hold +17.0 ps (SS), +16.8 ps (TT), +5.7 ps (FF), both modes | `signoff run`, cluster `base_eco` |
+| scan shift clock, `scan_enable` free | 10 ns | slice +7,088 ps setup (a scan-enable path); cluster +846 ps setup (its worst path is `rst_n`, held to one core period), hold as in the core clock | `signoff run`, both levels |
+| port registers within 5% of the mean clock arrival | 55.6 ps | slice 10.6 ps, cluster 40.0 ps | `signoff run`, both levels |
 | int8 multiply-accumulates a cycle | at least 60 | 64.0 | bench `+test=workload` |
 | operations a cycle | at least 1.9 | 2.0 | bench `+test=workload` |
 | dot-product latency | at most 7 cycles | 6 | bench `+test=workload` |
 | dependent accumulates back to back | every cycle | 623 bundles in 623 cycles | bench `+test=workload` |
 | slice utilization, narrow outline | 56% | 55.8% of the narrow core from the routed base slice (51.9% of the base core) | `scripts/floorplan_targets.sh` |
 | channels between slices | at most 10 um | 4.032 um, six equal channels | `scripts/floorplan_targets.sh` |
-| SLVT share of cells | at most 28% per level | slice 0.3% (79 cells), cluster 0.5% (253 cells) | `scripts/floorplan_targets.sh` |
+| SLVT share of cells | at most 28% per level | slice 0.3% (79 cells), cluster 0.7% (331 cells) | `scripts/floorplan_targets.sh` |
 | slice cells | 52,000 | 22,215 logic cells, 26,651 placed | `signoff run`, slice `base` |
-| cluster cells | 34,000 | 31,590 logic cells, 49,860 placed | `signoff run`, cluster `base_eco` |
+| cluster cells | 34,000 | 31,590 logic cells, 46,644 placed | `signoff run`, cluster `base_eco` |
 | static IR drop, slice | 0.75% | 0.72% (5.06 mV), fed at its M6 pins | `signoff run`, slice `base` |
-| static IR drop, cluster | 2.25% | 1.33% (9.35 mV) at 291.4 mW, fed from the bumps | `signoff run`, cluster `base_eco` |
-| power (TT, workload) | none | slice 35.3 mW, cluster 291.4 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
+| static IR drop, cluster | 2.25% | 1.335% (9.35 mV) at 291.5 mW, fed from the bumps | `signoff run`, cluster `base_eco` |
+| power (TT, workload) | none | slice 35.3 mW, cluster 291.5 mW, 282.1 mW of it the eight slices | `signoff run`, both levels |
 | line and branch coverage | 90% each | slice 100% and 100%, cluster 100% and 100% | `signoff run`, both levels |
 | no control output unknown after reset (Icarus, four-state) | none unknown | passes, also with loads, operations and stores after power-up and mid-traffic resets; fails on the known-bad case | `make reset-xcheck` |
-| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists (run `2026-12-23-scan-reset`, first ECO) | `scripts/scan_shift.sh` |
-| scan-enable paths at every scan-enable pin and clock-gate test enable | no miss, 2 ns outside at 10 ns | slice: 1,662 pins, setup +7,088.0 ps (SS), hold +20.8 ps (FF); cluster: 5,293 pins, setup +4,224.9 ps (SS), hold +24.7 ps (FF) (run `2026-12-23-scan-reset`, first ECO) | `make scan-enable` |
-| port flags low one period after `rst_n` falls | one period less each output's budget | worst `load_ready`, at its pin 508.8 ps after `rst_n` at SS, slack +102.2 ps (run `2026-12-23-scan-reset`, first ECO) | `make reset-flags` |
-| flat timing of the cluster | no miss | passes in both modes at every corner, `scan_enable` free in shift: setup +14.0 ps at SS, hold +5.2 ps at FF; the slices' flip-flops are clocked 9.3 to 10.6 ps after the spine's on average (run `2026-12-23-scan-reset`, first ECO) | `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | 4 slice chains and all 45 cluster chains pass on the routed netlists | `scripts/scan_shift.sh` |
+| scan-enable paths at every scan-enable pin and clock-gate test enable | no miss, 2 ns outside at 10 ns | slice: 1,662 pins, setup +7,088.0 ps (SS), hold +20.8 ps (FF); cluster: 5,293 pins, setup +4,186.6 ps (SS), hold +21.6 ps (FF) | `make scan-enable` |
+| port flags low one period after `rst_n` falls | one period less each output's budget | worst `load_ready`, at its pin 509.0 ps after `rst_n` at SS, slack +102.0 ps | `make reset-flags` |
+| flat timing of the cluster | no miss | passes in both modes at every corner, `scan_enable` free in shift: setup +9.9 ps at SS, hold +5.7 ps at FF; the slices' flip-flops are clocked 2.3 to 4.3 ps after the spine's on average | `scripts/flat_timing.sh` |
 | mutants caught | 85% of 30 and 70% of 20 in control | slice 100% and 75%, cluster 93.3% and 90% | `signoff run`, both levels |
 
 The slice's figures are from run `2026-12-21-clean-signoff` (the clean
 checkout of commit `b122a52`); every slice build since, the last in run
-`2026-12-23-scan-reset`, gave them again. The cluster's sign-off figures are from run
-`2026-12-20-cluster-eco-3` (commit `af76e87`, four spine chains, first
-clock tree), the last cluster with SIGNOFF PASS; the rows that name run
-`2026-12-23-scan-reset` come from its first ECO, whose cluster failed
-sign-off on the items above. See `runs/2026-12-23-scan-reset.rst`,
-`runs/2026-12-21-clean-signoff.rst`, `runs/2026-12-20-cluster-eco.rst` and
-`runs/2026-12-20-wide-outline.rst`.
+`2026-12-23-scan-reset`, gave them again. The cluster's figures, and the
+rows of the project's own checks, are from run `2026-12-24-eco-rounds`
+(layout of run `2026-12-23-scan-reset`, ECO of commit `1013eef`). See
+`runs/2026-12-24-eco-rounds.rst`, `runs/2026-12-23-scan-reset.rst`,
+`runs/2026-12-21-clean-signoff.rst` and `runs/2026-12-20-wide-outline.rst`.
 The cluster's DRC ran on the GDS with the slices merged, on 214 of the
 die's 1,066 windows, as sign-off samples them.
 
@@ -129,11 +108,10 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `08ea381` with an empty HOME
-passed in 23 minutes, at low priority beside the cluster's ECO of run
-`2026-12-23-scan-reset`. Later commits change only the cluster ECO's hold
-margin in the Makefile (a stage that CI does not run), committed views,
-documents and run records.
+CI (`.ci/run`) on a clean clone of commit `1013eef` with an empty HOME
+passed in 29 minutes, on four cores beside the narrow cluster's routing.
+Later commits change only the Makefile's sign-off order (a target that CI
+does not run), committed views, documents and run records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
@@ -142,14 +120,14 @@ slice clock gates at extra edges whose values are never read
 
 Open:
 
-- a whole `make signoff` with SIGNOFF PASS at both levels. The cluster's
-  last misses are four scan inputs 6.9 ps short of hold at FF after the
-  ECO's clock balance, and one OR3x2's net at 334.3 ps, whose fix
-  (`08ea381`) has not run.
+- a whole `make signoff` from an empty build folder at a commit with the
+  two-round ECO: the base cluster's SIGNOFF PASS comes from an ECO and
+  sign-off run in the build folder of run `2026-12-23-scan-reset`, whose
+  earlier stages kept their results because their inputs were unchanged.
   From an empty build folder the base revision took about three and a
-  half hours on this machine in run `2026-12-23-scan-reset` (the cluster's
-  route stage 1 h 30 min, an ECO about 30 minutes, a sign-off run about
-  40 minutes);
+  half hours on this machine in that run (the cluster's route stage
+  1 h 30 min, a sign-off run about 45 minutes); the two ECO rounds took
+  37 minutes in run `2026-12-24-eco-rounds`;
 - the clock tree: in run `2026-12-23-scan-reset` the routed tree put the
   slice clock pins 54 ps apart and the port groups up to 79 ps before and
   64 ps after the flip-flops' mean at SS, which only the ECO's balance
@@ -159,7 +137,7 @@ Open:
   478 ps after it, against an aim of 400) and the hold cells (aim 1,000;
   the tree stage alone adds 1,321);
 - the narrow revision at both levels, its hand-off views and the release.
-  Its slice gives SIGNOFF OPEN; its cluster has not been routed;
+  Its slice gives SIGNOFF OPEN; its cluster has no sign-off result yet;
 - the two rows of `signoff/pending`: the locked narrow limits bound a
   figure named `width_um`, which sign-off does not measure (it reports
   `die_width_um`), so the narrow width goal cannot pass as written.
