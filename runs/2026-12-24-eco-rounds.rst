@@ -1,5 +1,5 @@
-Two-round cluster ECO, and the narrow cluster's routing
-=======================================================
+Two-round cluster ECO, and the narrow cluster
+=============================================
 
 This record covers run ``2026-12-24-eco-rounds``, in the build folder of
 run ``2026-12-23-scan-reset`` (a clean clone of ``a9164b6`` built in full
@@ -161,7 +161,73 @@ Its ECO was killed by the kernel's out-of-memory handler at 07:15, in the
 first round's detailed routing (24 GB), while the base cluster's whole
 sign-off run went on beside it. Commit ``9e503d0`` makes a cluster's
 sign-off run in ``make signoff`` wait for any other revision's cluster
-routing or ECO. The ECO was started again at 07:56.
+routing or ECO. The ECO was started again at 07:56:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - time
+     - result (``eco:`` lines)
+   * - 1, on sign-off's extraction of the routed narrow cluster
+     - 07:56 to 08:13 UTC; detailed route 880 s, 0 violations after
+       6 passes (1,899, 235, 163, 53, 1, 0)
+     - before: setup -81.0 ps at SS (87 endpoints), hold -3.8 ps at SS and
+       -3.1 ps at FF; after the balance setup -64.9 ps; 2 nets split and
+       1 driver sized for slew, no port-register delay needed; 78 cells
+       added, 59 resized, +8.84 um2. After routing: setup +20.2 ps at SS,
+       hold +6.9 ps at SS and +8.5 ps at FF, no pin over 290 ps
+   * - 2, on round 1's routed result and extraction
+     - 08:13 to 08:26 UTC; detailed route 665 s, 0 violations after
+       2 passes (15, 0)
+     - before: hold +5.0 ps at FF, within the 5 ps margin; 1 hold buffer.
+       After routing: setup +20.2 ps at SS, hold +5.1 ps at FF
+
+The hand-off (08:35) wrote the narrow cluster's views, which are
+committed under ``views/`` from this run; its check and known-bad case
+passed. The whole ``signoff run`` (08:35 to 09:19 UTC, ``--record``,
+``-D variant=narrow_eco -D outline=narrow -D slice_variant=narrow``) gave::
+
+   SIGNOFF OPEN viu_cluster-narrow_eco (not signed off): 28 passed; open: levels, goals; not applicable: lock, antenna, faults, record
+
+Both open items are the ``width_um`` goal: ``goals`` has no ``width_um``
+figure (sign-off reports ``die_width_um``, 379.161 um, 93.0% of the
+base's 407.7 um), and ``levels`` reads the narrow slice's report, which is
+OPEN on the same goal. Both are rows of ``signoff/pending``. Every other
+check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, functional mode, SS / TT / FF
+     - +20.238 / +214.2 / +300.9 ps
+   * - hold slack, both modes, SS / TT / FF
+     - +6.9 / +13.8 / +4.66 ps
+   * - port skew, clock skew, clock slew
+     - 33.8 ps (bound 55.6 ps), 62.8 ps, 55.5 ps
+   * - clock arrival, mean of the flip-flops, SS
+     - 478.0 ps
+   * - power, IR drop
+     - 292.28 mW, 1.60% (11.2 mV)
+   * - die, utilisation
+     - 379.161 x 250.56 um (95,002.6 um2), 73.0%
+   * - wire, vias, DRC
+     - 778.2 mm, 663,672, 0 violations
+   * - mutants, control mutants
+     - 93.3%, 90%
+
+``make VARIANT=narrow NUM_CORES=4 own-checks`` passed every check, and
+each known-bad case failed as it must: 4 slice and 45 cluster chains
+shifted through; flat timing in both modes at every corner (setup
++20.2 ps at SS, hold +6.2 ps at FF, 0 unconstrained, the slices' flip-flops
+1.0 to 1.5 ps after the spine's on average); floorplan targets (SLVT 0.7%,
+port registers off the flip-flops' mean by at most 34.1 ps at SS) and the
+floorplan check (20 and 22 checks); scan-enable paths (narrow slice hold
++16.6 ps at FF; cluster, 5,293 pins, setup +4,925.0 ps at SS and hold
++10.1 ps at FF); reset flags (worst ``load_ready``, 545.9 ps after
+``rst_n`` at SS, slack +65.1 ps).
 
 The narrow slice's ``width_um`` goal was tried again with
 ``signoff run signoff/viu_slice.toml --only placement,goals -D

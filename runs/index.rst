@@ -526,6 +526,15 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0 router violations after 9 passes
      -
+   * - 2026-12-24-eco-rounds
+     - viu_cluster (narrow)
+     - two-round ECO (``1013eef``), both rounds routed clean; ``signoff run``: SIGNOFF OPEN, 28 passed, open only on the ``width_um`` goal (``goals`` and ``levels``)
+     - +20.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - +79 cells, 59 resized
 
 RTL freeze
 ----------
@@ -556,4 +565,4 @@ Records
 - `Cluster routing with the east column's edge band closed <2026-12-23-east-band.rst>`_
 - `Cluster routing with M7 closed over the east bands, and its sign-off <2026-12-23-m7-band.rst>`_
 - `Scan-enable and reset-flag timing, and a clean-checkout build at a9164b6 <2026-12-23-scan-reset.rst>`_
-- `Two-round cluster ECO, and the narrow cluster's routing <2026-12-24-eco-rounds.rst>`_
+- `Two-round cluster ECO, and the narrow cluster <2026-12-24-eco-rounds.rst>`_

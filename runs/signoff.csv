@@ -16,6 +16,23 @@ viu_cluster-base_eco,setup_slack_ns,0.009929
 viu_cluster-base_eco,synth_cells,35500
 viu_cluster-base_eco,timed_endpoints,31443
 viu_cluster-base_eco,wire_length_um,840553
+viu_cluster-narrow_eco,bench_cycles,872
+viu_cluster-narrow_eco,bench_dot_latency_cycles,6
+viu_cluster-narrow_eco,bench_int8_macs_per_cycle,64
+viu_cluster-narrow_eco,bench_ops_per_cycle,2
+viu_cluster-narrow_eco,cell_area_um2,6018.59
+viu_cluster-narrow_eco,core_area_um2,94357.3
+viu_cluster-narrow_eco,die_area_um2,95002.6
+viu_cluster-narrow_eco,excepted_endpoints,24
+viu_cluster-narrow_eco,exceptions,5
+viu_cluster-narrow_eco,hold_slack_ns,0.00466
+viu_cluster-narrow_eco,max_delays_ns,1.111
+viu_cluster-narrow_eco,period_ns,1.111
+viu_cluster-narrow_eco,power_mw,292.283
+viu_cluster-narrow_eco,setup_slack_ns,0.020238
+viu_cluster-narrow_eco,synth_cells,35500
+viu_cluster-narrow_eco,timed_endpoints,31443
+viu_cluster-narrow_eco,wire_length_um,778216
 viu_slice-base,bench_cycles,872
 viu_slice-base,bench_dot_latency_cycles,6
 viu_slice-base,bench_int8_macs_per_cycle,64

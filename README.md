@@ -19,7 +19,9 @@ corner), first in the base outline and then in an outline 7% narrower.
 ## Status
 
 The base revision is **signed off** at both levels: `viu_slice` and
-`viu_cluster` each give SIGNOFF PASS. The narrow revision is open.
+`viu_cluster` each give SIGNOFF PASS. The narrow revision gives SIGNOFF
+OPEN at both levels, open only on the locked `width_um` goal, which
+sign-off does not measure.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
   clean clone of `a9164b6` on this machine (run `2026-12-23-scan-reset`),
@@ -43,8 +45,14 @@ The base revision is **signed off** at both levels: `viu_slice` and
   +14.5 ps at FF, 55.7% of the narrow core), open only on the locked
   `width_um` goal, which sign-off 1.6d does not measure
   (`signoff/pending`; tried again in run `2026-12-24-eco-rounds`).
-  The narrow cluster is routed with 0 violations and its two-round ECO
-  has run (run `2026-12-24-eco-rounds`); its sign-off is not yet recorded.
+  The narrow cluster, routed with 0 violations and through the same
+  two-round ECO, gives **SIGNOFF OPEN** with 28 checks passed (run
+  `2026-12-24-eco-rounds`; setup +20.2 ps at SS, hold +4.7 ps at FF, port
+  skew 33.8 ps, IR drop 1.60%, DRC 0, die 379.161 um wide, 93.0% of the
+  base). It is open only on the same `width_um` goal: in `goals`, and in
+  `levels`, which reads the narrow slice's report, OPEN on that goal. The
+  goal is a row of `signoff/pending` at each level. The project's own checks pass on it, and its views
+  are committed under `views/`.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -136,8 +144,8 @@ Open:
 - the clock insertion delay (about 440 ps at SS before the balance and
   478 ps after it, against an aim of 400) and the hold cells (aim 1,000;
   the tree stage alone adds 1,321);
-- the narrow revision at both levels, its hand-off views and the release.
-  Its slice gives SIGNOFF OPEN; its cluster has no sign-off result yet;
+- the narrow revision's release: both levels give SIGNOFF OPEN on the
+  `width_um` goal alone, so `signoff run --release` cannot pass for it;
 - the two rows of `signoff/pending`: the locked narrow limits bound a
   figure named `width_um`, which sign-off does not measure (it reports
   `die_width_um`), so the narrow width goal cannot pass as written.
