@@ -116,10 +116,8 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `1013eef` with an empty HOME
-passed in 29 minutes, on four cores beside the narrow cluster's routing.
-Later commits change only the Makefile's sign-off order (a target that CI
-does not run), committed views, documents and run records.
+CI (`.ci/run`) on a clean clone of commit `c066616` with an empty HOME
+passed in 22 minutes. Later commits change only this README.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
