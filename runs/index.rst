@@ -535,6 +535,24 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      - +79 cells, 59 resized
+   * - 2026-12-24-narrow-width
+     - viu_slice (narrow)
+     - locked width goal on ``die_width_um`` (``042b045``), layout of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 30 passed
+     - +21.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     -
+   * - 2026-12-24-narrow-width
+     - viu_cluster (narrow)
+     - same, ECO result of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 31 passed
+     - +20.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     -
 
 RTL freeze
 ----------
@@ -566,3 +584,4 @@ Records
 - `Cluster routing with M7 closed over the east bands, and its sign-off <2026-12-23-m7-band.rst>`_
 - `Scan-enable and reset-flag timing, and a clean-checkout build at a9164b6 <2026-12-23-scan-reset.rst>`_
 - `Two-round cluster ECO, and the narrow cluster <2026-12-24-eco-rounds.rst>`_
+- `Narrow revision signed off against the die-width goal <2026-12-24-narrow-width.rst>`_

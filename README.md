@@ -18,10 +18,9 @@ corner), first in the base outline and then in an outline 7% narrower.
 
 ## Status
 
-The base revision is **signed off** at both levels: `viu_slice` and
-`viu_cluster` each give SIGNOFF PASS. The narrow revision gives SIGNOFF
-OPEN at both levels, open only on the locked `width_um` goal, which
-sign-off does not measure.
+Both revisions are **signed off** at both levels: `viu_slice` and
+`viu_cluster` each give SIGNOFF PASS in the base outline and in the
+narrow outline.
 
 - `viu_slice`, base revision: **SIGNOFF PASS** in `make signoff` from a
   clean clone of `a9164b6` on this machine (run `2026-12-23-scan-reset`),
@@ -40,19 +39,18 @@ sign-off does not measure.
   DRC 0, IR drop 1.335%. The project's own checks (scan shift, flat
   timing, floorplan targets and check, scan-enable paths, reset flags)
   all pass on it. Its views are committed under `views/`.
-- Narrow revision: the narrow slice gives **SIGNOFF OPEN** with 28 checks
-  passed (run `2026-12-23-scan-reset`; setup +21.3 ps at SS, hold
-  +14.5 ps at FF, 55.7% of the narrow core), open only on the locked
-  `width_um` goal, which sign-off 1.6d does not measure
-  (`signoff/pending`; tried again in run `2026-12-24-eco-rounds`).
-  The narrow cluster, routed with 0 violations and through the same
-  two-round ECO, gives **SIGNOFF OPEN** with 28 checks passed (run
-  `2026-12-24-eco-rounds`; setup +20.2 ps at SS, hold +4.7 ps at FF, port
-  skew 33.8 ps, IR drop 1.60%, DRC 0, die 379.161 um wide, 93.0% of the
-  base). It is open only on the same `width_um` goal: in `goals`, and in
-  `levels`, which reads the narrow slice's report, OPEN on that goal. The
-  goal is a row of `signoff/pending` at each level. The project's own checks pass on it, and its views
-  are committed under `views/`.
+- Narrow revision: the narrow slice gives **SIGNOFF PASS** with 30
+  checks passed and the narrow cluster **SIGNOFF PASS** with 31 (run
+  `2026-12-24-narrow-width`, at commit `042b045`, on the narrow slice
+  of run `2026-12-23-scan-reset` and the narrow cluster of run
+  `2026-12-24-eco-rounds`). The slice: setup +21.3 ps at SS, hold
+  +14.5 ps at FF, 55.7% of the narrow core, die 87.984 um wide against
+  the 87.985 um goal. The cluster, routed with 0 violations and through
+  the same two-round ECO: setup +20.2 ps at SS, hold +4.7 ps at FF, port
+  skew 33.8 ps, IR drop 1.60%, DRC 0, die 379.161 um wide (93.0% of the
+  base) against the 379.161 um goal. The project's own checks pass on
+  the narrow revision (run `2026-12-24-eco-rounds`), and the narrow
+  cluster's views are committed under `views/`.
 
 The rebuilt cluster against the first tree, at the clock tree stage
 (placement estimates, SS unless named; run `2026-12-21-cluster-clock`):
@@ -127,9 +125,9 @@ slice clock gates at extra edges whose values are never read
 Open:
 
 - a whole `make signoff` from an empty build folder at a commit with the
-  two-round ECO: the base cluster's SIGNOFF PASS comes from an ECO and
-  sign-off run in the build folder of run `2026-12-23-scan-reset`, whose
-  earlier stages kept their results because their inputs were unchanged.
+  two-round ECO: both clusters' SIGNOFF PASS come from ECO and sign-off
+  runs in the build folder of run `2026-12-23-scan-reset`, whose earlier
+  stages kept their results because their inputs were unchanged.
   From an empty build folder the base revision took about three and a
   half hours on this machine in that run (the cluster's route stage
   1 h 30 min, a sign-off run about 45 minutes); the two ECO rounds took
@@ -141,12 +139,7 @@ Open:
   was not looked into;
 - the clock insertion delay (about 440 ps at SS before the balance and
   478 ps after it, against an aim of 400) and the hold cells (aim 1,000;
-  the tree stage alone adds 1,321);
-- the narrow revision's release: both levels give SIGNOFF OPEN on the
-  `width_um` goal alone, so `signoff run --release` cannot pass for it;
-- the two rows of `signoff/pending`: the locked narrow limits bound a
-  figure named `width_um`, which sign-off does not measure (it reports
-  `die_width_um`), so the narrow width goal cannot pass as written.
+  the tree stage alone adds 1,321).
 
 The run records are in `runs/`.
 
