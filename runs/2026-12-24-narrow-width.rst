@@ -11,6 +11,8 @@ The runs, pinned to all 15 cores, one after the other::
 
    signoff run signoff/viu_slice.toml -j 10 --record -D variant=narrow -D outline=narrow --out build/signoff/viu_slice-narrow
    signoff run signoff/viu_cluster.toml -j 10 --record -D variant=narrow_eco -D outline=narrow -D slice_variant=narrow --out build/signoff/viu_cluster-narrow_eco
+   signoff run signoff/viu_slice.toml -j 10 --release -D variant=narrow -D outline=narrow --out build/signoff/release-viu_slice-narrow
+   signoff run signoff/viu_cluster.toml -j 10 --release -D variant=narrow_eco -D outline=narrow -D slice_variant=narrow --out build/signoff/release-viu_cluster-narrow_eco
 
 Why: commit ``042b045`` copies the narrow limits of both levels, whose
 width goal now bounds ``die_width_um`` (at most 87.985 um for the slice
@@ -71,6 +73,19 @@ of this run:
 The narrow slice's figures: setup +21.3 ps at SS, hold +14.5 ps at FF,
 port skew 17.4 ps, clock skew 28.8 ps, IR drop 0.72% (5.06 mV), power
 35.4 mW, wire 159.8 mm, DRC on 36 of 81 windows.
+
+Release runs
+------------
+
+The same two levels with ``--release`` (15:26 to 16:12 UTC; the CI
+trial of ``699f230`` ran beside the cluster's run at lower priority)::
+
+   SIGNOFF PASS viu_slice-narrow: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS viu_cluster-narrow_eco: 32 passed; not applicable: antenna, faults
+
+In these runs ``record`` compares the figures with ``runs/signoff.csv``
+instead of writing them: 18 of 18 items passed for the slice and 19 of
+19 for the cluster.
 
 The project's own checks were not run again: their inputs (layouts,
 extraction, scripts) are those of run ``2026-12-24-eco-rounds``, where

@@ -537,7 +537,7 @@ blank until a run reaches the stage that measures them.
      - +79 cells, 59 resized
    * - 2026-12-24-narrow-width
      - viu_slice (narrow)
-     - locked width goal on ``die_width_um`` (``042b045``), layout of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 30 passed
+     - locked width goal on ``die_width_um`` (``042b045``), layout of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 30 passed; with ``--release``: SIGNOFF PASS, 31 passed
      - +21.3
      - 0
      - +14.5 (FF)
@@ -546,7 +546,7 @@ blank until a run reaches the stage that measures them.
      -
    * - 2026-12-24-narrow-width
      - viu_cluster (narrow)
-     - same, ECO result of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 31 passed
+     - same, ECO result of run 2026-12-24-eco-rounds; ``signoff run``: SIGNOFF PASS, 31 passed; with ``--release``: SIGNOFF PASS, 32 passed
      - +20.2
      - 0
      - +4.7 (FF)

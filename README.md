@@ -43,8 +43,8 @@ narrow outline.
   checks passed and the narrow cluster **SIGNOFF PASS** with 31 (run
   `2026-12-24-narrow-width`, at commit `042b045`, on the narrow slice
   of run `2026-12-23-scan-reset` and the narrow cluster of run
-  `2026-12-24-eco-rounds`). The slice: setup +21.3 ps at SS, hold
-  +14.5 ps at FF, 55.7% of the narrow core, die 87.984 um wide against
+  `2026-12-24-eco-rounds`), and both pass with `--release` too. The
+  slice: setup +21.3 ps at SS, hold +14.5 ps at FF, 55.7% of the narrow core, die 87.984 um wide against
   the 87.985 um goal. The cluster, routed with 0 violations and through
   the same two-round ECO: setup +20.2 ps at SS, hold +4.7 ps at FF, port
   skew 33.8 ps, IR drop 1.60%, DRC 0, die 379.161 um wide (93.0% of the
@@ -114,8 +114,9 @@ RTL freeze: the RTL is frozen at commit `0a7b936`. Every RTL change after it
 names, in its commit message, the report, review or failing test that calls
 for it. Coverage runs in CI with the test command.
 
-CI (`.ci/run`) on a clean clone of commit `c066616` with an empty HOME
-passed in 22 minutes. Later commits change only this README.
+CI (`.ci/run`) on a clean clone of commit `699f230` with an empty HOME
+passed in 23 minutes. Later commits change only this README and the run
+records.
 
 The four cluster mutants that survive (93.3% and 90% caught, above the
 bars) change no output: one is proved equivalent, the other three only open
