@@ -44,8 +44,8 @@ narrow outline.
   `2026-12-24-narrow-width`, at commit `042b045`, on the narrow slice
   of run `2026-12-23-scan-reset` and the narrow cluster of run
   `2026-12-24-eco-rounds`), and both pass with `--release` too. The
-  slice: setup +21.3 ps at SS, hold +14.5 ps at FF, 55.7% of the narrow core, die 87.984 um wide against
-  the 87.985 um goal. The cluster, routed with 0 violations and through
+  slice: setup +21.3 ps at SS, hold +14.5 ps at FF, 55.7% of the
+  narrow core, die 87.984 um wide against the 87.985 um goal. The cluster, routed with 0 violations and through
   the same two-round ECO: setup +20.2 ps at SS, hold +4.7 ps at FF, port
   skew 33.8 ps, IR drop 1.60%, DRC 0, die 379.161 um wide (93.0% of the
   base) against the 379.161 um goal. The project's own checks pass on
