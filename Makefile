@@ -136,9 +136,10 @@ slice-final: slice-route
 # extraction is used where ECO_PARASITICS names its folder (SS.spef and
 # FF.spef of the same routing). Otherwise the routed nets are estimated from
 # their global-route guides.
-# A second round reads the first round's result and its extraction (the same
-# for every corner, as sign-off's is), and repairs hold with a 5 ps margin
-# and setup without one. The first round's new and balanced nets are
+# Later rounds read the round before's result and its extraction (the same
+# for every corner, as sign-off's is), and repair hold with a 5 ps margin
+# and setup without one (flow/scripts/eco_rounds.sh, which also says when a
+# third or fourth round runs). The first round's new and balanced nets are
 # estimated until they are routed: in run 2026-12-23-scan-reset the balanced
 # cluster met hold with the first round's 10 ps margin on those estimates
 # and then missed it at FF by 7.6 ps once routed, on four scan inputs,
@@ -146,28 +147,21 @@ slice-final: slice-route
 ECO_PARASITICS ?=
 ECO_RESULTS = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)_eco
 ECO_REPORTS = build/flow/$(1)/reports/asap7/$(1)/$(VARIANT)_eco
-ECO_ROUND2_HOLD_MARGIN ?= 5
+ECO_LOGS = build/flow/$(1)/logs/asap7/$(1)/$(VARIANT)_eco
+ECO_HOLD_MARGIN_LATER ?= 5
+ECO_MAX_ROUNDS ?= 4
 
 define ECO_STEPS
-	mkdir -p $(call ECO_RESULTS,$(1))
-	rm -rf $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_1_fill.sdc \
-		$(call ECO_RESULTS,$(1))/6_eco1.odb $(call ECO_RESULTS,$(1))/eco1_parasitics
-	$(call ORFS,$(1),$(VARIANT)_eco) ECO_DB=$(CURDIR)/$(call RESULTS,$(1))/6_final.odb \
-		ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) \
-		RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	mv $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_eco1.odb
-	mkdir -p $(call ECO_RESULTS,$(1))/eco1_parasitics
-	for corner in SS TT FF; do ln -s ../6_eco.spef $(call ECO_RESULTS,$(1))/eco1_parasitics/$$corner.spef; done
-	$(call ORFS,$(1),$(VARIANT)_eco) ECO_ROUND=2 ECO_DB=$(CURDIR)/$(call ECO_RESULTS,$(1))/6_eco1.odb \
-		ECO_PARASITICS=$(CURDIR)/$(call ECO_RESULTS,$(1))/eco1_parasitics \
-		ECO_ROUTE_REPORT=$(CURDIR)/$(call ECO_REPORTS,$(1))/5_eco_drc.rpt \
-		ECO_HOLD_MARGIN=$(ECO_ROUND2_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
-		RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN_LATER=$(ECO_HOLD_MARGIN_LATER) ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) \
+		bash $(SCRIPTS)/eco_rounds.sh $(call RESULTS,$(1)) $(call ECO_RESULTS,$(1)) $(call ECO_REPORTS,$(1)) $(call ECO_LOGS,$(1)) -- \
+		$(call ORFS,$(1),$(VARIANT)_eco)
 	$(call ORFS,$(1),$(VARIANT)_eco) do-6_report do-gds
 endef
 
+ECO_SCRIPTS := $(addprefix $(SCRIPTS)/,eco_rounds.sh eco.tcl eco_clock.tcl clock_procs.tcl)
+
 slice-eco: slice-final
-	$(STAGE) slice-eco-$(VARIANT) build/stamps/slice-final-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_procs.tcl $(ECO_PARASITICS) -- \
+	$(STAGE) slice-eco-$(VARIANT) build/stamps/slice-final-$(VARIANT).sha $(ECO_SCRIPTS) $(ECO_PARASITICS) -- \
 		$(MAKE) --no-print-directory slice-eco-steps
 
 slice-eco-steps:
@@ -271,7 +265,7 @@ cluster-parasitics: cluster-final
 # (908 violations, then 8,862). The second round repairs hold on the routed
 # result instead (ECO_STEPS).
 cluster-eco: cluster-parasitics
-	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-parasitics-$(VARIANT).sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_procs.tcl -- \
+	$(STAGE) cluster-eco-$(VARIANT) build/stamps/cluster-parasitics-$(VARIANT).sha $(ECO_SCRIPTS) -- \
 		$(MAKE) --no-print-directory ECO_PARASITICS=$(CLUSTER_PARASITICS)/parasitics ECO_CLOCK_BALANCE=1 cluster-eco-steps
 
 cluster-eco-steps:

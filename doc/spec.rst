@@ -1058,7 +1058,11 @@ flip-flops' mean at SS, past the port-skew bound, so the cluster's ECO
 balances the routed tree in its first round (``ECO_CLOCK_BALANCE=1`` in the
 cluster's ECO stage). The balanced nets are estimated until they are
 routed, so a second round repairs hold on the first round's routed result
-and its extraction.
+and its extraction. The nets that a round sizes, splits or buffers are
+routed only in that round and can come out slower than their estimate, so a
+third and a fourth round follow, each on the round before's routed result,
+while that result has a pin over the ECO's slew limit of 290 ps (sign-off's
+320 ps less a margin) on its own extraction.
 
 The arrangement follows from the window at the port registers, which is
 derived in `Clock arrival at port registers`_.

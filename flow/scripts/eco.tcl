@@ -1,10 +1,10 @@
 # Timing ECO on the routed database
 #
 # ECO_ROUND (default 1) names the round. The first round reads sign-off's
-# extraction of the routed cluster; a second round reads the first round's
-# result and its own extraction, and repairs what the first round's
-# estimated nets hid (see ECO_STEPS in the Makefile). Each round writes its
-# reports and extraction under names of its own.
+# extraction of the routed cluster; each later round reads the round
+# before's result and its own extraction, and repairs what that round's
+# estimated nets hid (flow/scripts/eco_rounds.sh runs the rounds). Each
+# round writes its reports and extraction under names of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]

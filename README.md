@@ -164,7 +164,7 @@ Other targets:
 | `make slice-abstract` | the slice's LEF and one Liberty view per corner |
 | `make ci-flow` | slice placement, cluster synthesis, `signoff run --early` on both levels and the floorplan check |
 | `make slice-final`, `make cluster-final` | each level through clock tree, routing, fill and GDS |
-| `make cluster-eco` | sign-off's extraction of the routed cluster (`signoff run --only parasitics`), then the timing ECO on it in two rounds, into the variant `VARIANT_eco`: clock balance, slew, port-skew, setup and hold repair and routing, then a hold repair and routing on the first round's routed result and its extraction |
+| `make cluster-eco` | sign-off's extraction of the routed cluster (`signoff run --only parasitics`), then the timing ECO on it in two to four rounds, into the variant `VARIANT_eco`: clock balance, slew, port-skew, setup and hold repair and routing, then slew, hold and setup repair and routing on the round before's routed result and its extraction; a third and fourth round run only while a pin stays over the ECO's 290 ps slew limit |
 | `make slice-eco` | the same ECO for the slice (`ECO_PARASITICS` names a folder of sign-off's SS and FF extraction); `SLICE_FROM=eco` builds the cluster with the slice's ECO result |
 | `make signoff` | every level to GDS, the cluster's ECO, the full `signoff run` of the slice and then of the cluster, and the project's own checks (hours) |
 | `make scan-shift` | the scan shift simulation through every chain of both levels, and its known-bad case |
