@@ -106,7 +106,14 @@ foreach bterm [$block getBTerms] {
 
 # Make one fence per edge
 dict for {edge box} $boxes {
-  set flops [lsort -unique [dict get $members $edge]]
+  # Members by name: detailed placement depends on the order in which a
+  # group's members were added, and odb handles sorted as strings follow
+  # their memory addresses, which differ from run to run.
+  set by_name [dict create]
+  foreach inst [dict get $members $edge] {
+    dict set by_name [$inst getName] $inst
+  }
+  set flops [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
   set region [odb::dbRegion_create $block port_$edge]
   $region setRegionType EXCLUSIVE
   lassign $box x0 y0 x1 y1

@@ -383,8 +383,14 @@ proc port_registers {} {
   }
   set cells [get_cells -quiet -of_objects [get_fanout -from $inputs -endpoints_only -flat]]
   lappend cells {*}[get_cells -quiet -of_objects [get_fanin -to $outputs -startpoints_only -flat]]
+  # By name, so that the registers are taken in the same order in every run
+  set by_name [dict create]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set by_name [$inst getName] $inst
+  }
   set iterms {}
-  foreach inst [lsort -unique [lmap cell $cells {sta::sta_to_db_inst $cell}]] {
+  foreach inst [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}] {
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
