@@ -247,9 +247,11 @@ foreach round {1 2} {
     if {$net eq ""} {
       continue
     }
-    set db_net [$block findNet [get_full_name $net]]
+    # The timer's name of a bus bit (in_data[138]) is not the database's
+    # (in_data\[138\]), so the net is mapped, not looked up by name.
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL"} {
-      continue
+      error "eco: slew violator $pin_name has no net in the database"
     }
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
