@@ -3,19 +3,19 @@ viu_cluster-base_eco,bench_cycles,872
 viu_cluster-base_eco,bench_dot_latency_cycles,6
 viu_cluster-base_eco,bench_int8_macs_per_cycle,64
 viu_cluster-base_eco,bench_ops_per_cycle,2
-viu_cluster-base_eco,cell_area_um2,6170.94
+viu_cluster-base_eco,cell_area_um2,6075.82
 viu_cluster-base_eco,core_area_um2,101484
 viu_cluster-base_eco,die_area_um2,102153
 viu_cluster-base_eco,excepted_endpoints,24
 viu_cluster-base_eco,exceptions,5
-viu_cluster-base_eco,hold_slack_ns,0.005656
+viu_cluster-base_eco,hold_slack_ns,0.008048
 viu_cluster-base_eco,max_delays_ns,1.111
 viu_cluster-base_eco,period_ns,1.111
-viu_cluster-base_eco,power_mw,291.492
-viu_cluster-base_eco,setup_slack_ns,0.009929
+viu_cluster-base_eco,power_mw,291.37
+viu_cluster-base_eco,setup_slack_ns,0.01482
 viu_cluster-base_eco,synth_cells,35500
 viu_cluster-base_eco,timed_endpoints,31443
-viu_cluster-base_eco,wire_length_um,840553
+viu_cluster-base_eco,wire_length_um,801527
 viu_cluster-narrow_eco,bench_cycles,872
 viu_cluster-narrow_eco,bench_dot_latency_cycles,6
 viu_cluster-narrow_eco,bench_int8_macs_per_cycle,64
