@@ -553,6 +553,42 @@ blank until a run reaches the stage that measures them.
      - 0
      - 0
      -
+   * - 2026-12-25-fence-order
+     - viu_slice
+     - ``make signoff`` from an empty build folder at ``51058b8``: SIGNOFF PASS, 31 passed, ``record`` 18 of 18; the same routed slice at 4 and 10 threads
+     - +17.2
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     -
+   * - 2026-12-25-fence-order
+     - viu_cluster
+     - two builds at ``51058b8`` part at detailed placement (port fences' members in memory order); at ``a935692`` two builds, and one at 4 threads, give the same databases through global routing
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - 2026-12-25-fence-order
+     - viu_cluster
+     - every stage at ``a935692``, routed clean (801.5 mm); ECO of ``a935692``: ``place15254/A`` left at 322.5 ps (a bus bit's net skipped by the slew step), sign-off stopped
+     - +13.3
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - +94 cells, 49 resized
+   * - 2026-12-25-fence-order
+     - viu_cluster
+     - ECO of ``28dc20e``, round 2 with nothing to repair; ``signoff run``: SIGNOFF FAIL on ``rebuilt`` only (views of the earlier layout), 30 passed; with this run's views ``rebuilt`` 5 of 5; whole ``signoff run`` then SIGNOFF PASS, 32 passed, ``record`` 19 of 19
+     - +14.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - +96 cells, 49 resized
 
 RTL freeze
 ----------
@@ -585,3 +621,4 @@ Records
 - `Scan-enable and reset-flag timing, and a clean-checkout build at a9164b6 <2026-12-23-scan-reset.rst>`_
 - `Two-round cluster ECO, and the narrow cluster <2026-12-24-eco-rounds.rst>`_
 - `Narrow revision signed off against the die-width goal <2026-12-24-narrow-width.rst>`_
+- `Clean-checkout build of the base revision, and the port fences' order <2026-12-25-fence-order.rst>`_
