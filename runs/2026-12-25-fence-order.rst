@@ -3,11 +3,11 @@ Clean-checkout build of the base revision, and the port fences' order
 
 This record covers run ``2026-12-25-fence-order``: ``make signoff`` of the
 base revision from clean clones on a new machine with an empty build
-folder, at commit ``51058b8`` and then at ``a935692``, and the builds that
-were run beside it to find where two builds of the same inputs part.
+folder, at commit ``51058b8`` and then at ``a935692`` and ``28dc20e``, and
+the builds that were run beside it to find where two builds of the same inputs part.
 
-Why: ``make signoff`` of a clean checkout of ``51058b8`` was reported to
-fail on two machines, on three items::
+Why: ``make signoff`` of a clean checkout of ``51058b8`` failed on two
+other machines, on three items::
 
    viu_cluster-base_eco:electrical:slew/func/SS: 3 pins over; worst place15254/A 0.3547 ns (at most 0.32), _40003_/B3 0.3361 ns (at most 0.32)
    viu_cluster-base_eco:electrical:slew/shift/SS: 3 pins over; worst place15254/A 0.3547 ns (at most 0.32), _40003_/B3 0.3361 ns (at most 0.32)
@@ -17,7 +17,7 @@ The recorded 840.55 mm came from the layout of run
 ``2026-12-23-scan-reset``, whose record already noted that it was not the
 layout of run ``2026-12-23-m7-band`` although every flow stage had the same
 inputs (detailed routing 840.6 mm against 799.5 mm). That layout was not
-built here and is not looked at again; the failing layout of the report was
+built here and is not looked at again; the failing layout of those machines was
 not available here either.
 
 Commands
@@ -100,7 +100,7 @@ At ``51058b8`` two builds of the cluster from the same slice gave:
 object's memory address, and addresses differ from run to run. Detailed
 placement depends on the order of a group's members. Every stage after it
 then starts from another placement, which is where builds of the same
-inputs parted: the two layouts above, and the report's 802.35 mm against
+inputs parted: the two layouts above, and the other machines' 802.35 mm against
 the recorded 840.55 mm.
 
 Commit ``a935692`` adds the members in name order, and the ECO takes the
@@ -139,7 +139,7 @@ Two commits change the ECO:
   maps the net (``sta::sta_to_db_net``) and stops with an error where it
   cannot.
 
-The two pins of the report, ``place15254/A`` and ``_40003_/B3``, are both
+The two pins named there, ``place15254/A`` and ``_40003_/B3``, are both
 loads of ``in_data[138]``: an INVx2 at (260.7, 145.3) um drives a NAND2
 3 um away, the AO33x2 80.6 um away and the BUFx3 96.4 um away. The first
 ECO of this run (below) left ``place15254/A`` at 322.5 ps.
